@@ -1,0 +1,106 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4.
+
+Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Model checks are the two Murphi models of the Cantaloupe-CRE protocol models document, run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Row A (token 6) streams with the head at 5, and row B (token 37, d = 32) waits in the second buffer entry. A ready computed from the front header alone either costs a cycle at every row boundary (0.889 beats per cycle uncontended, 0.80 at top-8) or admits B's first beat unchecked into token 5's slot.
+     - serious
+     - Both buffered headers are decided every cycle, and the ready after a row's last beat takes the second header's verdict.
+     - ``uncontended`` (FIGURE uncontended_beats_per_kcycle, goal 1000), ``ahead`` case in run ``ahead``
+   * - R2
+     - A retire reservation made at R-2 is too late for a beat admitted by the ready loaded at R-2, so both reads meet on one bank at edge R and the pipeline adds the wrong word.
+     - serious
+     - A retire read at edge R is reserved in a register loaded at R-3.
+     - pipeline model; bank-conflict assertion in ``cre_window``; ``workload`` with bit-exact sums
+   * - R3
+     - After reset slot 0 has written count 0 and top-k 0, so "written equals top-k" holds, retire sends uninitialized memory as token 0 and advances the head.
+     - serious
+     - Retire also needs the head slot's valid bit.
+     - ``late_first`` case in run ``ahead``; mutants of the valid term
+   * - R4
+     - Ready followed only buffer occupancy, so headers and beats were taken and lost in reset, and ``tx_valid`` sent a beat in reset.
+     - serious
+     - ``rx_hdr_ready``, ``rx_data_ready`` and ``tx_valid`` are gated at the port by the core's internal reset.
+     - port assertion in the testbench, in ``reset_core`` and ``reset_both``
+   * - R5
+     - ``rst_n`` pulses in mid-row, and the rest of the row is paired with the next header. With the sender at token 5000 and the head reset to 0 every row waits for good.
+     - serious
+     - The link layer and the consumer restart at a row boundary with a core reset, and the head loads the start token register before the port accepts anything.
+     - ``reset_core``, with a transfer offered in the first cycle after the reset
+   * - R6
+     - (a) rows (0,a), (32,x), (0,b) deadlock; (b) a flipped high token bit waits forever; (c) top-k 3 then 2 with two rows never completes; (d) default top-k 0 drops every row.
+     - serious
+     - The sender's rule, rows with d of 64 or more dropped and flagged, top-k never below the accepted rows, and a default top-k that cannot be 0.
+     - ``errors`` (error_beyond, error_stale, error_mismatch_up, error_mismatch_down, error_full, error_default), ``registers`` (DEFAULT_TOPK write of 0), message model deadlock check
+   * - R7
+     - (a) a counter-clear toggle reset by ``hresetn`` alone clears the counters; (b) a clear mask in every word clears new errors, and two clears cancel; (c) a short ``rst_n`` reloads the core's word while the fabric captures it.
+     - serious
+     - One-shot fields travel in exactly one word, held words and synchronizers have no reset, each reset's minimum length covers the far side, and a status bit shows a fresh snapshot.
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` at the minimum length and at every offset over a handshake round trip; ``registers`` (clears racing events)
+   * - R8
+     - A trunk fed from one end puts 80 to 95 ps between its first and last tap, and ungated and gated leaves differ by 45 to 70 ps.
+     - serious
+     - Trunk to the centre, balanced H-tree, skew budget split into parts, insertion estimated at 300 to 340 ps.
+     - the project's clock report (insertion and skew at every corner); sign-off's clocks check
+   * - R9
+     - At 52% overall the lane channel starts at 58 to 67% and the other regions near 15 to 20%.
+     - serious
+     - Macro columns at the core edges, an 80 um channel, the tracker in the north strip, and every region sized from the first synthesis.
+     - the floorplan check's region densities
+   * - R10
+     - A product of 2^-128 stored by the first-row bypass retires as a BF16 subnormal, and 2^100 x 2^100 has no FP32 value.
+     - minor
+     - The scale lane flushes products below the normal range to a signed zero and overflows to infinity.
+     - ``fpedge``; lane unit test
+   * - R11
+     - One macro's two clock pins load a leaf like about 108 flops and raise its slew toward the 60 ps limit.
+     - minor
+     - Each macro clock pin gets its own buffer at leaf depth.
+     - the clock script's slew figures; sign-off's clock slew
+   * - R12
+     - The columns left 53.6 um, not 48; only M6 runs east and west over a column; the retire read to the east strip was 62 um against 40.
+     - minor
+     - Figures corrected, and the retire read register stands in the channel.
+     - placed timing of the memory read paths
+   * - R13
+     - A write whose data phase meets the fabric reset is lost while the master sees OKAY.
+     - minor
+     - None, because AHB-Lite masters issue no transfers in reset. The interface states the outcome.
+     - ``reset_fabric`` (access in the first cycle after the reset)
+   * - R14
+     - In-order top-1 traffic runs at about 0.67 beats per cycle, because retire of t meets the rows of t+2 on the same bank.
+     - minor
+     - None, since no requirement covers top-1. The specification states the figure.
+     - ``top1`` (FIGURE top1_beats_per_kcycle)
+   * - S1
+     - The first configuration word arrives before software writes START, so the head loads the reset value and rows from token 1000 are dropped. A START written during a core-only reset is lost behind an old word that the fabric still offers.
+     - serious
+     - The core's acknowledge resets high, so it never captures a word already offered when its reset ends, and the head loads from the first later word that carries ENABLE = 1. No row is accepted before that.
+     - ``reset_core`` (START before and during the reset), ``random`` (START near the top of the token space), message model
+   * - S2
+     - A lowered top-k equal to the accepted count lets a slot retire while its last row is still being added. A full slot with a larger header top-k is both "added" and "dropped".
+     - serious
+     - The full-slot drop is applied first and changes nothing. An added row stores the larger of its top-k and the accepted count including itself.
+     - ``errors`` (error_mismatch_down, error_full), message model
+   * - S3
+     - An AHB write in the first cycle after ``hresetn`` rises is taken while the register file is still in reset and lost with OKAY.
+     - serious
+     - Address-phase capture is kept out of the internal reset, and the data phase of such an access waits with ``ahb_hreadyout`` low until the reset ends.
+     - ``reset_fabric`` (write and read in the first cycle after the reset)
+   * - S4
+     - A second clear written while the first is crossing waits in the pending field and is removed with the first when that word is acknowledged.
+     - serious
+     - Pending one-shot bits move into the word when it loads and leave the pending field on that edge. Later writes stay pending for the next word.
+     - ``registers`` (two clears back to back)

@@ -1,0 +1,250 @@
+Cantaloupe-CRE specification
+============================
+
+Cantaloupe-CRE sums the expert outputs of a mixture-of-experts layer for one 64-element slice of the hidden dimension. Every row that arrives is one expert's contribution to one token. The engine multiplies the row by its gate, adds it into the token's slot of a 32-token reorder window, and once the token has all of its top-k contributions, sends its 64 sums as BF16, in token order. Each die carries 32 instances, one per slice. The block is built flat, as the single level ``cre`` with top module ``cre_top``, in ASAP7 at 900 MHz.
+
+The ports, registers, reset behaviour and every rule that a user of the block sees are in the Cantaloupe-CRE interface document. This document gives the design behind them: the datapath and its arithmetic, the pipeline, the window and its arbitration, the clocking, the floorplan, and the budgets from which the main sizes follow.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``cre_top``
+     - ports, reset synchronizers, the eight lanes and the units below
+   * - ``cre_rx``
+     - two-entry header buffer, data input register, beat counter, accept decision for both buffered headers, ready registers
+   * - ``cre_tracker``
+     - per slot a valid bit, top-k, accepted-row and written-row counts; the head pointer; error detection
+   * - ``cre_scale_lane``
+     - BF16 x BF16 product, exact in FP32, two stages
+   * - ``cre_accum_lane``
+     - FP32 add with round to nearest even, flush to zero and canonical NaN, first-contribution select, three stages
+   * - ``cre_window``
+     - bank and word addressing, read-port arbitration, accumulate and retire bank muxes, write registers, eight ``cre_sram_128x64``
+   * - ``cre_retire``
+     - retire sequencer, FP32 to BF16 rounding, 16-beat output FIFO, ``tx_`` handshake
+   * - ``cre_stats``
+     - stall and window-drop counters and sticky error bits, core domain
+   * - ``cre_ahb_regs``
+     - AHB-Lite slave and register file, fabric domain
+   * - ``cre_cdc``
+     - configuration crossing to the core and status crossing to the fabric
+   * - ``cre_sram_128x64``, ``cre_clock_gate``, ``cre_sync``, ``cre_reset_sync``
+     - wrappers of the memory macro, the kit's ICG cell, the two-stage synchronizer and the reset synchronizer
+
+The parameter ``LANES`` of ``cre_top`` sets the number of lanes. The beat carries eight elements, and the block is built and verified with ``LANES = 8``, one lane per element. Four lanes would need a stage that splits each beat over two cycles, which halves throughput and is not built.
+
+A slot holds no token tag. A token with d < 32 can only find its slot free or already its own, because the slot's previous owner, token t-32, lies before the head and has been retired. Ownership therefore follows from the window position alone, and the protocol models check it (Cantaloupe-CRE protocol models).
+
+Arithmetic
+----------
+
+The rules below are bit-exact. The reference model (``model/cre_model.py``) and the RTL follow them.
+
+BF16 x BF16 product, data element a times row gate b:
+
+1. An input whose exponent field is 0 (zero or subnormal) is taken as a zero of its own sign.
+2. If either input is a NaN, or one is infinity and the other zero, the product is the canonical NaN 0x7FC00000.
+3. Otherwise, if either input is infinity, the product is infinity with sign sa xor sb.
+4. Otherwise, if either input is zero, the product is a zero with sign sa xor sb.
+5. Otherwise the 8-bit significands multiply exactly into 16 bits, the exponent is ea + eb - 127, and the result is normalized by at most one place. The FP32 result is exact. A biased exponent of 255 or more gives infinity, and one of 0 or less gives a zero, both with sign sa xor sb.
+
+The product therefore never holds a value that the adder could not produce (finding R10): no subnormal, no non-canonical NaN.
+
+FP32 addition, old sum x plus product p:
+
+1. An input whose exponent field is 0 is taken as a zero of its own sign.
+2. If either input is a NaN, or they are infinities of opposite sign, the sum is 0x7FC00000.
+3. Otherwise, if either is infinity, the sum is that infinity.
+4. Otherwise the exact sum is rounded to 24 significant bits, to nearest with ties to even. An exact zero is +0, except that (-0) + (-0) is -0.
+5. A rounded result with a biased exponent above 254 becomes infinity with the sum's sign. A nonzero exact sum below 2^-126 in magnitude becomes a zero with the sign of the exact sum. Both operands are normal or zero, so such a sum is exact, and flushing before or after rounding gives the same result.
+
+The first row of a slot writes the product unchanged, so that a -0 product is stored as -0. Later rows write x + p, in arrival order.
+
+FP32 to BF16 at retire: a NaN gives 0x7FC0. Any other value is rounded to nearest even at bit 16, which is the upper half of x + 0x7FFF + x[16]. Infinity stays infinity, and the largest finite values round to infinity.
+
+Pipeline
+--------
+
+Lane l handles element l of every beat, so eight lanes take one beat per cycle. The slot of token t is t[4:0]. Bank b holds the slots with slot[0] = b, and a slot's eight words lie at addresses {slot[4:1], beat[2:0]} of its bank. A bank word is 256 bits, the eight FP32 sums of one beat position, spread over four macros: macro m holds lanes 2m and 2m+1, with lane 2m in bits [31:0].
+
+Edges are counted for one beat. Edge 0 is the ``clk`` edge at which the beat's transfer completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - -2
+     -
+     - the registers that the accept decision reads (header buffer, tracker, head, retire reservation) hold their values
+   * - -1
+     - ready
+     - the data ready register loads the decision computed from them
+   * - 0
+     - accept
+     - the beat enters the input register with its row's slot, bank, word address, gate and flags. On a row's first beat the tracker applies the slot rules and the row's action is latched for its other beats.
+   * - 1
+     - read
+     - the beat's bank samples the read address, which is driven from the input register through the retire and accumulate address mux. Multiplier stage 1 is registered.
+   * - 2
+     - mux
+     - the read data passes the bank mux into the accumulate read register. The product is registered.
+   * - 3
+     - add 1
+     - exponent compare, swap, alignment shift
+   * - 4
+     - add 2
+     - significand add, leading-zero count
+   * - 5
+     - add 3
+     - normalize, round, special values, first-contribution select, sum register
+   * - 6
+     - write
+     - the write register of the beat's bank loads the sum with its address. On a row's last beat the slot's written-row count increases.
+   * - 7
+     -
+     - the bank samples the write
+
+The plan's pipeline had the sum sampled by the write port at edge 6. A write register per bank was added at edge 6, so that the sum does not cross the lane channel to both macro columns in the cycle that also normalizes and rounds. The registers stand level with each bank's write data pins.
+
+A word is read at edge 1 and written at edge 7, a read-to-write distance of six cycles. The next row of the same token transfers each beat at least eight cycles after the previous row's beat, so it reads the word at edge 9 or later, after the write. The distance may grow to seven without a bypass. At eight, a read and a write of the same word would meet on one edge, and the macro returns the old word then, so that distance would need a write-to-read bypass, which the design does not contain. The pipeline after the accept stage never stalls, and all throttling is done by the two ready registers.
+
+First-row beats need no read data and do not read. Dropped rows neither read nor write.
+
+Accept decision
+---------------
+
+In every cycle both buffered headers are decided from registers: d against the head pointer, and the tracker entry of each header's slot. A row in progress keeps the action latched at its first beat, so that its own update of the slot cannot change its verdict. The data ready for the next cycle takes the second header's verdict when the current row's last beat is offered in this cycle (beat count 7, ``rx_data_valid`` high and the ready register high), and otherwise the current row's verdict. Rows therefore follow each other with no gap when the next header is in the buffer two cycles before the last beat (finding R1).
+
+The data ready is low for the next cycle when the selected row must wait, when the selected row has not started and the core is disabled or has not loaded its head, when no header is buffered for it, when the core is in reset, or when a retire read is reserved for the selected row's bank (see Window arbitration). The header ready takes a header when the buffer has room and the core is enabled, running and not in reset. Both ready outputs and ``tx_valid`` are also gated at the port by the core's internal reset (finding R4).
+
+The compare, the stall merge and the ready register close in one cycle. The path starts at registers, except ``rx_data_valid``, which arrives 600 ps after the clock from the link layer across the die. That input only selects between two precomputed verdicts, which leaves it a mux, the replicated register's setup and the uncertainty in the remaining 1111 - 600 - 30 - 56 = 425 ps. The data ready register is replicated: one copy drives the port, and one copy drives each 32-bit group of input register enables (four groups), so that no copy fans out to more than about 50 loads. The copies carry a keep attribute through synthesis.
+
+Window arbitration
+------------------
+
+Each bank has one read port. An accumulate read uses the bank of its beat, so at most one bank per cycle. Retire reads have priority. A beat that reads at edge R was admitted by the ready register loaded at edge R-2, which was computed from registers loaded at edge R-3. A retire read at edge R is therefore reserved in a register loaded at edge R-3, and the decision holds off the beat that would read the same bank for that one cycle (finding R2). Beats for the other bank pass. An assertion in ``cre_window`` fails if an accumulate read and a retire read ever meet on one bank at one edge.
+
+Memory
+------
+
+The window is two banks of four ``fakeregfile_128x64`` macros (128 words of 64 bits, one read and one write port, 64 Kbit in total), reached through ``cre_sram_128x64``. Both macro clocks are ``clk``, and the bit masks are tied high. The kit ships only a typical Liberty view (218 ps clock to read data, 50 ps setup and hold) and a Verilog model with the wrong ports, so the project's own model (``sim/fakeregfile_128x64.sv``) carries the LEF's pins. In that model a read and a write of the same word on one edge return the old word, and read data holds until the next read. The design relies on neither. Sign-off derates the macros by 10%, and every figure that rests on the macro's timing is an estimate.
+
+Retire
+------
+
+The sequencer starts a token when the head slot is valid, its written-row count equals its top-k, and the output FIFO has room for eight more beats, counting the reads in flight. An empty head slot never retires (finding R3). The sequencer reserves eight consecutive reads, words 0 to 7 of the head slot. The retire address register drives the bank's read address for the read at edge R, the data enters the retire read register at R+1, is rounded to BF16 and enters the FIFO. On edge R of the eighth read the slot is freed and the head pointer advances, and only then can token head+32 use the slot. The written-row count is updated at edge 6 of a row's last beat, so the earliest reservation is loaded at edge 7 and the first retire read is at edge 10, after the last write at edge 7.
+
+The FIFO holds 16 beats. A token needs eight, and about four more beats are in flight between a reservation and the FIFO, so 16 beats let the next token start while the previous one drains at one beat per cycle.
+
+The tracker's top-k rules keep a slot completable whatever the headers say (finding R6 and the interface's slot rules). The full-slot drop is applied first and changes nothing. An added row stores the larger of its own top-k and the accepted count including itself, so the written count cannot reach top-k while a row is still being added.
+
+Throughput
+----------
+
+Without contention the port takes one beat per cycle across row boundaries. In in-order top-8 traffic each token's retire reads its own bank while the next token's rows stream into the other bank, so no beat is blocked, and the uncontended figure is 1000 beats per 1000 cycles.
+
+Under sustained top-8 traffic a token brings 64 beats and costs eight retire reads. If every retire read blocked a beat, the port would still take 64 of every 72 cycles, 889 beats per 1000 cycles, against the required 850. This holds only with no gap at row boundaries (finding R1). Out-of-order traffic blocks about half of the retire reads, since half of them meet a beat for the same bank.
+
+In-order top-1 traffic is slower, about 670 beats per 1000 cycles, because the retire of token t meets the rows of token t+2 on the same bank (finding R14). No requirement covers it, and the testbench prints its figure for the record.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` drives the receive port, lanes, window, tracker, retire and counters. ``hclk`` drives the register file. Each reset pin passes through ``cre_reset_sync`` in its own domain, a two-stage synchronizer for both edges, because no ASAP7 scan flop has an asynchronous reset. Every flop that has a reset uses a synchronous one, and the clocks must run during reset. Datapath registers have no reset, since their valid bits are reset.
+
+The two crossings are free-running four-phase handshakes, each carrying a held word. The sender loads its word and raises its request on the same edge, while its request and the synchronized acknowledge are both low. The receiver captures the word when the synchronized request is high and its acknowledge low, and raises the acknowledge. The request resets to 0 and the receiver's acknowledge resets to 1. After a reset of the receiving side, a word whose request was already high is therefore completed without being captured, and the first word captured was loaded after the reset ended. That is how the core ignores a stale configuration word and loads the head from the start token written before or during its reset. Held words and synchronizer flops have no reset.
+
+A round trip takes at most three edges of each synchronizer plus one edge to act, on each of four legs, which at 500 MHz and 900 MHz is about 8 ``hclk`` cycles plus 9 ``clk`` cycles, or 13 ``hclk`` cycles. A snapshot is read at most one round trip plus one capture latency after it was loaded, about 17 ``hclk`` cycles. The interface bounds both the snapshot age and the configuration latency at 24 ``hclk`` cycles.
+
+The minimum reset length of 32 ``clk`` and 16 ``hclk`` cycles covers the reset synchronizer (three edges), the far side's request synchronizer and acknowledge (four edges of the other clock) and the return of the acknowledge (four edges), about 8 ``clk`` plus 8 ``hclk`` cycles, with margin (finding R7). The core reset is also synchronized into ``hclk`` to clear STATUS.SNAPSHOT_VALID.
+
+Test
+----
+
+Every flop is a scan flop. The flow swaps each DFFHQN for the SDFH of the same drive after the floorplan and stitches the chains by location after global placement, with its own odb scripts, because ASAP7's scan flop has only QN and the flow's own scan insertion does not serve this kit. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no lock-up latch is needed. Each synchronizer's first stage is followed directly by its second stage, so that the first stage drives nothing but the next flop, and no chain ends on a first stage. Clock gates are ICG cells behind ``cre_clock_gate`` with ``scan_en`` on the test enable. The scan ports stand in the RTL, with outputs tied low until stitching. In ``shift`` the functional ports are not timed, and the macros are not tested by scan.
+
+Floorplan
+---------
+
+The outline is portrait, 1.7 high for 1 wide, sized to 52% utilization: the cell area with scan flops plus the macro area (8 x 280.9 = 2,247 um2), over the core area at the start of global placement. The plan's first estimate is about 100 by 170 um. The floorplan script derives the outline from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Bank 0 column
+     - flush with the west core edge
+     - four macros stacked on a 34.56 um pitch (128 rows), mirrored so that their pins face east
+   * - Bank 1 column
+     - flush with the east core edge
+     - four macros, unmirrored, pins facing west
+   * - Lane channel
+     - between the columns, about 80 um wide
+     - four bands, band m level with macro m, each with the ``rx_data`` input register for elements 2m and 2m+1 at its west side, lanes 2m and 2m+1 with their read and write registers, the retire read and rounding of those elements, and the ``tx_data`` register at its east side
+   * - North strip
+     - above the columns
+     - header buffer, accept logic, tracker, retire sequencer, FIFO control, counters, crossings, register file
+
+The columns stand at the core edges because rows narrower than about 14 um beside a macro get no tap cells. Port pins in front of a column reach the channel on M6, the only horizontal layer that is free over the macros (their obstructions cover M1 to M4). The height of the north strip and the width of the channel are set from the netlist so that every region starts within about 5 points of the block's utilization (finding R9).
+
+In each band the slice script places the 32-bit registers as columns. The read registers stand level with the macros' read data pins, the write registers level with the write data pins, and the lane pipeline registers between them. The script finds the registers by name, places and fixes them before global placement, and reruns on every build. Every lane register bit must stay within 2 um of its scripted site after routing.
+
+Clock
+-----
+
+The clock enters at the southwest corner, where the chip's clock spine ends. A trunk on M7, at double width and spacing, runs from the pin to the centre of the block and splits there into a balanced H-tree, so that every tap has the same trunk delay. Leaf trees hang from the taps. Each macro clock pin gets its own buffer at leaf depth, matched to the registers that feed and capture it, because one macro's two clock pins (25 fF each) load a leaf as much as about a hundred flops (finding R11).
+
+The farthest sink is about 255 um from the pin along the trunk and tree, which puts insertion at about 300 to 340 ps at SS against the 350 ps limit (finding R8). The 80 ps skew budget is shared as 20 ps between taps, 40 ps within leaf trees, and 20 ps for clock gates and on-chip variation. Registers on port paths must stay within 5% of the period (56 ps) of the mean clock arrival at every corner.
+
+Power grid
+----------
+
+M1 and M2 carry the row rails. M5 straps run north to south across the whole core and pick up the macros' M4 supply pins, which run east to west across each macro. An M8 and M9 mesh carries the block's supply pins on M9. Signals route on M2 to M7.
+
+The static drop budget is 3% of the supply on each rail. The estimate uses the power of the sustained workload plus 2 mW for each macro. In a hierarchy the limit is shared between the levels, since their drops add. This block is one level, so it takes the whole 3%.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Core period
+     - 1111 ps, less 30 ps setup uncertainty and 5% on-chip variation on cells and nets, about 1025 ps for logic and wire
+   * - Fabric period
+     - 2000 ps, less 60 ps setup uncertainty
+   * - Insertion delay and skew
+     - at most 350 and 80 ps at SS, estimated 300 to 340 ps
+   * - Memory read stage
+     - 218 ps plus 10%, the bank mux and at most 40 um of wire into the read register, which stands in the channel
+   * - Receive and retire ports
+     - 600 and 450 ps outside, so input and output registers stand within about 15 um of their pins
+   * - Register port
+     - 1000 ps outside, in a 2000 ps period
+   * - Macro inputs
+     - 50 ps hold at every corner, so room for about five hold buffers an input near the pins
+   * - Static IR drop
+     - 3% per rail, with 2 mW per macro
+   * - SLVT
+     - at most 28% of cells, LVT first, SLVT only where repair needs it
+
+Size
+----
+
+The plan estimates about 50,000 cells at eight lanes, about 60% of them in the lanes. The first synthesis gives the count by unit in the run records. Macro area is 2,247 um2.
+
+Verification
+------------
+
+The reference model replays the testbench's arrival order and gives bit-exact sums, error bits and counters. The self-checking testbench drives the case files that the model's generator writes, and compares every retire beat and the final registers. Its runs cover ordinary traffic, each error case, backpressure on both sides, each reset alone in mid-traffic, both together, and a sustained top-8 workload that prints ``FIGURE beats_per_kcycle`` and gives the activity for power. The window and the pipeline are model-checked in Murphi before the tracker, window and retire RTL is written (Cantaloupe-CRE protocol models).
