@@ -63,7 +63,7 @@ FP32 addition, old sum x plus product p:
 4. Otherwise the exact sum is rounded to 24 significant bits, to nearest with ties to even. An exact zero is +0, except that (-0) + (-0) is -0.
 5. A rounded result with a biased exponent above 254 becomes infinity with the sum's sign. A nonzero exact sum below 2^-126 in magnitude becomes a zero with the sign of the exact sum. Both operands are normal or zero, so such a sum is exact, and flushing before or after rounding gives the same result.
 
-The first row of a slot writes the product unchanged, so that a -0 product is stored as -0. Later rows write x + p, in arrival order.
+The first row of a slot writes the product unchanged, so that a -0 product is stored as -0. Later rows write x + p, in arrival order. The accumulate lane implements the first contribution by adding the product to a zero of the product's own sign, which returns every value that the scale lane can produce bit for bit (normal values, zeros, infinities and the canonical NaN).
 
 FP32 to BF16 at retire: a NaN gives 0x7FC0. Any other value is rounded to nearest even at bit 16, which is the upper half of x + 0x7FFF + x[16]. Infinity stays infinity, and the largest finite values round to infinity.
 
