@@ -149,9 +149,9 @@ Sums follow arrival order: each element's sum is ((p1 + p2) + p3) + ..., where p
 The sender must obey two rules, and the block is only specified for traffic that obeys them (a testbench checks its own traffic against them):
 
 * Every token from the start token on receives at least one row.
-* Every row of token t is sent before any row of token t+32.
+* Every row of token t is sent before any row of token t+32 or later.
 
-Under these rules a legal row always has d < 64 and waits only for retire, so the port cannot deadlock, and a row with d of 64 or more is an error.
+Under these rules a legal row always has d < 64 and waits only for retire, so the port cannot deadlock, and a row with d of 64 or more is an error. The second rule must cover every later token, not only t+32: the stream (0, top-k 2), (1 to 31, top-k 1), (33), (0), (32) sends each token's rows before those of the token 32 later, yet the row of token 33 waits with the head at 0 in front of token 0's last row, for good.
 
 Without contention the port takes one beat per cycle, also across row boundaries, as long as the next row's header is in the block at least two cycles before the current row's last beat is offered. The block can hold two headers. Retire reads block beats for the same memory bank (tokens with the same t[0]) for one cycle each, eight per retired token.
 
