@@ -15,7 +15,7 @@ all: place
 # Synthesis (OpenROAD-flow-scripts)
 synth: $(BUILD)/synth/cre_top.v
 
-$(BUILD)/synth/cre_top.v: $(RTL) constraints/cre_func.sdc flow/synth/config.mk
+$(BUILD)/synth/cre_top.v: $(RTL) constraints/cre_func.sdc $(wildcard flow/synth/*)
 	bash flow/synth/run.sh
 
 # Floorplan, macros, pins, taps, power grid and scan swap

@@ -1,0 +1,78 @@
+{
+  "top": "cre_top",
+  "files": [
+    "rtl/cre_sync.sv",
+    "rtl/cre_reset_sync.sv",
+    "rtl/cre_clock_gate.sv",
+    "rtl/cre_sram_128x64.sv",
+    "rtl/cre_scale_lane.sv",
+    "rtl/cre_accum_lane.sv",
+    "rtl/cre_rx.sv",
+    "rtl/cre_tracker.sv",
+    "rtl/cre_window.sv",
+    "rtl/cre_retire.sv",
+    "rtl/cre_stats.sv",
+    "rtl/cre_cdc.sv",
+    "rtl/cre_ahb_regs.sv",
+    "rtl/cre_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cre_tb",
+    "files": [
+      "tb/cre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/cre_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "constraints/cre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
