@@ -52,7 +52,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=random +seed=1",
+      "+test=workload",
+      "+test=uncontended",
+      "+test=top1",
+      "+test=fpedge",
+      "+test=errors",
+      "+test=registers",
+      "+test=ordering",
+      "+test=reset_core +seed=3",
+      "+test=reset_fabric +seed=4",
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/spec.rst",
