@@ -242,7 +242,37 @@ Timing budgets
 Size
 ----
 
-The plan estimates about 50,000 cells at eight lanes, about 60% of them in the lanes. The first synthesis gives the count by unit in the run records. Macro area is 2,247 um2.
+The plan estimated about 50,000 cells at eight lanes, about 60% of them in the lanes. The first synthesis of the whole RTL (run record Trial synthesis) gives 38,635 cells, 5,888 of them flops, and 7,076 um2 including the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - accumulate lanes (8)
+     - 16,697
+     - 1,152
+   * - scale lanes (8)
+     - 5,696
+     - 464
+   * - ``cre_retire``
+     - 6,683
+     - 2,082
+   * - ``cre_window``
+     - 3,400
+     - 1,094
+   * - ``cre_tracker``
+     - 3,252
+     - 442
+   * - ``cre_rx``
+     - 1,613
+     - 268
+   * - ``cre_cdc``, ``cre_stats``, ``cre_ahb_regs``, synchronizers
+     - 1,294
+     - 386
+
+The lanes hold 58% of the cells, as planned, but the adders and multipliers map to fewer cells than the plan assumed. ``LANES`` is set to 8, the largest accepted value and therefore the one nearest 50,000 cells. The planned size of the block is corrected to about 39,000 cells after synthesis, growing by the scan swap, repair buffers and the clock tree to about 45,000 at routing. No function is added or removed to reach a size. Macro area is 2,247 um2.
 
 Verification
 ------------
