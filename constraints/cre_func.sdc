@@ -84,6 +84,16 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$hclk_outside -max [expr {$scan_share * $hclk_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 
+# Scan enable in the flow
+# The placement and later stages leave scan_en free so that shift paths get hold repair. Its
+# setup check is dropped there, because scan_en only changes between shift and capture at the
+# 200 MHz shift rate, and the shift mode times it against its own 5000 ps period at sign-off.
+if {[info exists ::cre_scan_en_free] && $::cre_scan_en_free} {
+  set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Reset inputs
 # Bound each asynchronous reset pin to one period of its own clock and drop its hold check,
 # because it reaches only the first stage of that clock's reset synchronizer.
