@@ -88,13 +88,6 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 set_false_path -from [concat $rx_inputs $tx_inputs $ahb_inputs]
 set_false_path -to [concat $rx_outputs $tx_outputs $ahb_outputs]
 
-# Window macros
-# Leave the macros untimed in shift, because they are not tested by scan and no word that
-# they hold during shift is used afterwards.
-set window_macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
-set_false_path -to $window_macros
-set_false_path -from $window_macros
-
 # Reset inputs
 # Bound each asynchronous reset pin to one period of its own clock and drop its hold check,
 # because it reaches only the first stage of that clock's reset synchronizer.

@@ -234,7 +234,7 @@ After a core reset the head pointer is not yet defined and both receive ready si
 
 To start the block, write START with the token that the link layer will send first, then set CTRL.ENABLE. START can also be written while the core is in reset. A START write after the head has been loaded has no effect until the next core reset.
 
-ENABLE takes effect at row boundaries. While the core's copy of ENABLE is 0, no header is taken and no row starts, but a row whose first beat has been transferred completes, and retire goes on. Setting ENABLE again resumes at the same head pointer.
+ENABLE takes effect at row boundaries. While the core's copy of ENABLE is 0, no header is taken and no row starts, but a row whose first beat has been transferred completes, and retire goes on. Setting ENABLE again resumes at the same head pointer. The ENABLE and DEFAULT_TOPK of one configuration word take effect together, for rows whose first beat transfers two or more ``clk`` cycles after the core receives the word, because the decision that admits a first beat is made two cycles before the transfer. A row whose first beat transfers earlier still belongs to the previous word.
 
 Requests that meet
 ------------------
@@ -261,7 +261,7 @@ Requests that meet
    * - ENABLE cleared in mid-row
      - The row completes. The next row does not start.
    * - DEFAULT_TOPK changed in mid-row
-     - A row with header top-k 0 takes the value in force in the core cycle in which its first beat is transferred.
+     - A row with header top-k 0 takes the value of the configuration word whose ENABLE admitted its first beat (see Start and enable).
    * - Register write and the next snapshot or configuration word
      - The word loaded on the write's edge carries the old value. The following word carries the new one.
    * - Two one-shot writes in quick succession

@@ -267,6 +267,16 @@ module cre_rx (
     action <= pending;
   end
 
+  // Delay the default top-k by one cycle
+  // The decision that admits a first beat reads core_enable two edges before the transfer, so
+  // the row must take the default top-k of that same cycle. Otherwise a row admitted just before
+  // a configuration word with ENABLE 0 arrives would start with that word's default top-k.
+  logic [3:0] decision_default_topk;
+
+  always_ff @(posedge clk) begin
+    decision_default_topk <= core_default_topk;
+  end
+
   // Start the row in the tracker
   (* keep *) logic start_ready;
 
@@ -274,7 +284,7 @@ module cre_rx (
   assign row_start = transfer & start_ready;
   assign row_first = pending.first;
   assign row_slot = front_token[4:0];
-  assign row_topk = front_topk == 4'd0 ? core_default_topk : front_topk;
+  assign row_topk = front_topk == 4'd0 ? decision_default_topk : front_topk;
 
   // Input register
   logic [3:0] group_enable;

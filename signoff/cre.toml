@@ -17,6 +17,22 @@ sdc = ["constraints/cre_func.sdc"]
 name = "shift"
 sdc = ["constraints/cre_shift.sdc"]
 
+# Scan ports in func, where a scan flop still times its scan input; the chain ends get the
+# share of the period that the specification gives them in shift (2000 of 5000 ps)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # Ports without a budget of their own: clocks, resets, the scan enable, and the functional ports in shift
 [[timing.port]]
 name = "*"

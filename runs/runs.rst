@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at SS in ``func`` unless a row says otherwise. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis, first full RTL
+     - f7d6ab1
+     - synthesis
+     - +105.5 (ideal clocks, no wire)
+     - 0
+     - -14.0 (before repair)
+     - n/a
+     - n/a
+     - 4,829 (cells), 7,076 with macros
+     - Trial synthesis
+   * - placement, first full netlist
+     - f7d6ab1
+     - detailed placement
+     - +62.7 (ideal clocks)
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 7,500 (cells, taps and macros)
+     - Trial placement
