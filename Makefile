@@ -54,7 +54,7 @@ unit-tests:
 
 # Testbench and mutants under sign-off
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration
 ci: unit-tests bench place check-floorplan early
