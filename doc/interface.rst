@@ -150,6 +150,7 @@ The sender must obey two rules, and the block is only specified for traffic that
 
 * Every token from the start token on receives at least one row.
 * Every row of token t is sent before any row of token t+32 or later.
+* A token receives at least as many rows as the top-k (or default) that its last row carries. A last row that raises the top-k otherwise leaves the token incomplete, and the head waits for good.
 
 Under these rules a legal row always has d < 64 and waits only for retire, so the port cannot deadlock, and a row with d of 64 or more is an error. The second rule must cover every later token, not only t+32: the stream (0, top-k 2), (1 to 31, top-k 1), (33), (0), (32) sends each token's rows before those of the token 32 later, yet the row of token 33 waits with the head at 0 in front of token 0's last row, for good.
 
@@ -251,7 +252,7 @@ Requests that meet
    * - Header taken while the head advances
      - The decision uses the head of one or two cycles earlier, so a row just entering the window can wait up to two extra cycles. No legal row is dropped.
    * - Row of a token that is retiring or retired
-     - Dropped as SLOT_FULL while the token's slot is still valid, and as STALE after the head has passed it.
+     - Dropped as SLOT_FULL while the token's slot is still valid, and as STALE after the head has passed it. The verdict is the one that admitted the row's first beat, made two cycles before the transfer, so a row admitted just before its slot is freed is dropped as SLOT_FULL.
    * - Top-k mismatch on a full slot
      - The full-slot drop applies first, and the row changes nothing.
    * - Counter event and CLEAR_COUNTERS in one core cycle

@@ -152,7 +152,7 @@ Without contention the port takes one beat per cycle across row boundaries. In i
 
 Under sustained top-8 traffic a token brings 64 beats and costs eight retire reads. If every retire read blocked a beat, the port would still take 64 of every 72 cycles, 889 beats per 1000 cycles, against the required 850. This holds only with no gap at row boundaries (finding R1). Out-of-order traffic blocks about half of the retire reads, since half of them meet a beat for the same bank.
 
-In-order top-1 traffic is slower, about 670 beats per 1000 cycles, because the retire of token t meets the rows of token t+2 on the same bank (finding R14). No requirement covers it, and the testbench prints its figure for the record.
+The sequencer starts a token only after the head has advanced, so at most one token retires every 11 cycles. In-order top-1 traffic is slower, about 670 beats per 1000 cycles, because the retire of token t meets the rows of token t+2 on the same bank (finding R14). No requirement covers it, and the testbench prints its figure for the record.
 
 Clocks, resets and crossings
 ----------------------------
