@@ -36,3 +36,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - n/a
      - 7,500 (cells, taps and macros)
      - Trial placement
+   * - placement, RTL with the default top-k fix
+     - 952c9d5
+     - detailed placement
+     - +67.5 (ideal clocks)
+     - 0
+     - not repaired
+     - n/a
+     - n/a
+     - 7,500 (cells, taps and macros)
+     - Trial placement
