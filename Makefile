@@ -7,13 +7,14 @@ BUILD        := build/cre
 DB           := $(BUILD)/db
 RTL          := $(sort $(wildcard rtl/*.sv))
 OPENROAD     := openroad -no_init -threads $(THREADS) -exit
+PYTHON_EXE   ?= python3
 SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 COMMON_PD    := flow/scripts/common.tcl flow/scripts/settings.tcl flow/scripts/regions.tcl
 export THREADS BUILD DB
 
-.PHONY: all synth floorplan place check-floorplan early model bench unit-tests ci clean
+.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks signoff model bench unit-tests ci clean
 
-all: place
+all: gds
 
 # Synthesis (OpenROAD-flow-scripts)
 synth: $(BUILD)/synth/cre_top.v
@@ -33,6 +34,50 @@ place: $(DB)/3_place.odb
 
 $(DB)/3_place.odb: $(DB)/2_floorplan.odb $(COMMON_PD) flow/scripts/place.tcl flow/scripts/slices.tcl flow/scripts/scan_stitch.tcl
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+
+# Clock tree and timing repair
+cts: $(DB)/4_cts.odb
+
+$(DB)/4_cts.odb: $(DB)/3_place.odb $(COMMON_PD) flow/scripts/cts.tcl $(wildcard flow/scripts/cts_*.tcl)
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+
+# Global and detailed routing
+route: $(DB)/5_route.odb
+
+$(DB)/5_route.odb: $(DB)/4_cts.odb $(COMMON_PD) flow/scripts/route.tcl
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+# Fill, final database, netlist and DEF
+final: $(BUILD)/final/cre_top.odb
+
+$(BUILD)/final/cre_top.odb: $(DB)/5_route.odb $(COMMON_PD) flow/scripts/final.tcl
+	mkdir -p $(BUILD)/final
+	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+# GDS
+gds: $(BUILD)/final/cre_top.gds
+
+$(BUILD)/final/cre_top.gds: $(BUILD)/final/cre_top.odb flow/scripts/gds.py
+	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/7_gds.log
+
+# The project's own sign-off scripts, each run even when an earlier one fails
+OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_slices.py|openroad -no_init -exit scripts/check_clocks.tcl
+
+own-checks: $(BUILD)/final/cre_top.gds
+	mkdir -p $(BUILD)/checks
+	status=0; IFS='|'; for check in $(OWN_CHECKS); do \
+	  name=$$(echo "$$check" | sed 's/.*\///; s/\..*//'); \
+	  echo "own check: $$check"; \
+	  eval "$$check" > $(BUILD)/checks/$$name.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/checks/$$name.log; \
+	done; exit $$status
+
+# Whole sign-off from a clean build: the signoff command, then the own scripts
+signoff: $(BUILD)/final/cre_top.gds
+	status=0; \
+	$(SIGNOFF) --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(DB)/3_place.odb
