@@ -12,7 +12,7 @@ SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 COMMON_PD    := flow/scripts/common.tcl flow/scripts/settings.tcl flow/scripts/regions.tcl
 export THREADS BUILD DB
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks signoff model bench unit-tests ci clean
+.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks views signoff model bench unit-tests ci clean
 
 all: gds
 
@@ -60,6 +60,15 @@ gds: $(BUILD)/final/cre_top.gds
 $(BUILD)/final/cre_top.gds: $(BUILD)/final/cre_top.odb flow/scripts/gds.py
 	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/7_gds.log
 
+# Hand-off views: abstract, timing models and parasitics at SS and FF, netlist, constraints
+views: $(BUILD)/views/cre_top.lef
+
+$(BUILD)/views/cre_top.lef: $(BUILD)/final/cre_top.odb constraints/cre_func.sdc $(COMMON_PD) flow/scripts/views.tcl
+	mkdir -p $(BUILD)/views $(BUILD)/logs
+	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ff.log
+	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
+
 # The project's own sign-off scripts, each run even when an earlier one fails
 OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_slices.py|openroad -no_init -exit scripts/check_clocks.tcl
 
@@ -73,7 +82,7 @@ own-checks: $(BUILD)/final/cre_top.gds
 	done; exit $$status
 
 # Whole sign-off from a clean build: the signoff command, then the own scripts
-signoff: $(BUILD)/final/cre_top.gds
+signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef
 	status=0; \
 	$(SIGNOFF) --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
