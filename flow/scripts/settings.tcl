@@ -33,6 +33,9 @@ set strap_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
+set m8_width 0.544
+set m8_spacing 0.544
+set m8_pitch 10.8
 
 # Routing
 set signal_layers M2-M7
