@@ -12,7 +12,7 @@ SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 COMMON_PD    := flow/scripts/common.tcl flow/scripts/settings.tcl flow/scripts/regions.tcl
 export THREADS BUILD DB
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks views signoff model bench unit-tests ci clean
+.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks views check-clocks signoff model bench unit-tests ci clean
 
 all: gds
 
@@ -40,6 +40,10 @@ cts: $(DB)/4_cts.odb
 
 $(DB)/4_cts.odb: $(DB)/3_place.odb $(COMMON_PD) flow/scripts/cts.tcl $(wildcard flow/scripts/cts_*.tcl)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+
+# Clock insertion, skew and slew on the clock tree database
+check-clocks: $(DB)/4_cts.odb
+	python3 scripts/check_clocks.py $(DB)/4_cts.odb
 
 # Global and detailed routing
 route: $(DB)/5_route.odb
@@ -70,7 +74,7 @@ $(BUILD)/views/cre_top.lef: $(BUILD)/final/cre_top.odb constraints/cre_func.sdc 
 	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # The project's own sign-off scripts, each run even when an earlier one fails
-OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_slices.py|openroad -no_init -exit scripts/check_clocks.tcl
+OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_slices.py|python3 scripts/check_clocks.py $(BUILD)/final/cre_top.odb
 
 own-checks: $(BUILD)/final/cre_top.gds
 	mkdir -p $(BUILD)/checks
