@@ -46,3 +46,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - n/a
      - 7,500 (cells, taps and macros)
      - Trial placement
+   * - clock tree and repair
+     - 952c9d5
+     - clock tree
+     - +9.6 (propagated clocks, placement parasitics)
+     - 0
+     - +13.4 (FF)
+     - n/a
+     - n/a
+     - 5,919 (cells)
+     - Clock tree
