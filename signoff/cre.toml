@@ -3,10 +3,13 @@
 include = "signoff/cre.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/cre"
+
 [files]
-synth = "build/cre/synth/cre_top.v"
-odb = "build/cre/final/cre_top.odb"
-gds = "build/cre/final/cre_top.gds"
+synth = "$build/synth/cre_top.v"
+odb = "$build/final/cre_top.odb"
+gds = "$build/final/cre_top.gds"
 
 # Modes, the functional one first
 [[mode]]
