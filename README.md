@@ -2,9 +2,9 @@
 
 Cantaloupe-CRE is the combine receive engine of an MoE accelerator's all-to-all: for one 64-element slice of the hidden dimension it multiplies each expert's row by its gate, adds it into the token's slot of a 32-token reorder window held in eight 128x64 register-file macros, and sends each token's sums as BF16 in token order once all of its top-k rows have arrived. It is built flat in ASAP7 at 900 MHz, from SystemVerilog to GDS, with OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after it.
 
-![Placed block](runs/img/place.png)
+![Routed block](runs/img/final.png)
 
-The picture shows the placed block (run record Trial placement): the two macro columns at the west and east core edges, the lane channel with its four bands of slice columns between them, and the north strip.
+The picture shows the routed block (run record First routing): the two macro columns at the west and east core edges, the lane channel with its four bands between them, where M6 (blue) carries the port wires over the macros, and the north strip.
 
 ## Targets
 
