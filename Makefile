@@ -12,7 +12,7 @@ SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 COMMON_PD    := flow/scripts/common.tcl flow/scripts/settings.tcl flow/scripts/regions.tcl
 export THREADS BUILD DB
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan early own-checks views check-clocks signoff model bench unit-tests ci clean
+.PHONY: all synth floorplan place cts route eco final gds check-floorplan early own-checks views check-clocks signoff model bench unit-tests ci clean
 
 all: gds
 
@@ -51,18 +51,24 @@ route: $(DB)/5_route.odb
 $(DB)/5_route.odb: $(DB)/4_cts.odb $(COMMON_PD) flow/scripts/route.tcl
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
+# ECO on the routed database
+eco: $(DB)/6_eco.odb
+
+$(DB)/6_eco.odb: $(DB)/5_route.odb $(COMMON_PD) flow/scripts/eco.tcl
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
+
 # Fill, final database, netlist and DEF
 final: $(BUILD)/final/cre_top.odb
 
-$(BUILD)/final/cre_top.odb: $(DB)/5_route.odb $(COMMON_PD) flow/scripts/final.tcl
+$(BUILD)/final/cre_top.odb: $(DB)/6_eco.odb $(COMMON_PD) flow/scripts/final.tcl
 	mkdir -p $(BUILD)/final
-	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # GDS
 gds: $(BUILD)/final/cre_top.gds
 
 $(BUILD)/final/cre_top.gds: $(BUILD)/final/cre_top.odb flow/scripts/gds.py
-	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/7_gds.log
+	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/8_gds.log
 
 # Hand-off views: abstract, timing models and parasitics at SS and FF, netlist, constraints
 views: $(BUILD)/views/cre_top.lef

@@ -88,8 +88,8 @@ reason = "the core's internal reset, synchronized into hclk to clear the snapsho
 [[crossing]]
 scheme = "static"
 modes = ["shift"]
-from = ["rx_*", "tx_ready", "ahb_*"]
-reason = "the tester holds the functional inputs steady during shift, and every flop then loads its scan input"
+from = ["rx_*", "tx_ready"]
+reason = "the tester holds the receive and retire inputs steady during shift, and every flop then loads its scan input"
 
 # Ports that the specification leaves unused
 [[allow]]

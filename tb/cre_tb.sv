@@ -493,7 +493,9 @@ module cre_tb;
       end
     end
 
-    if (tx_fire)
+    // Judge no retire beat before the first core reset has acted, because the interface lets
+    // transfers complete on the first two edges after rst_n falls and a power-up state is random
+    if (tx_fire && core_reset_seen)
       check_retire_beat();
 
     // watch for a stalled run
