@@ -34,7 +34,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} { dict set masters [[$inst getMaster] getName] 1 }
+  if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} { dict set masters [[$inst getMaster] getName] 1 }
 }
 foreach master [dict keys $masters] {
   if {![llength [get_lib_cells -quiet */$master]]} { error "no Liberty cell for $master" }

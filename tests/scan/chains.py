@@ -6,8 +6,8 @@ import os
 import re
 import sys
 
-REPEATER = re.compile(r"^(BUF|INV|HB)")
-INVERTER = re.compile(r"^INV")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 
 CLOCK_GATE_MODEL = """module {name} (
