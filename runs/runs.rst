@@ -56,3 +56,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - n/a
      - 5,919 (cells)
      - Clock tree
+   * - first sign-off, with ECO
+     - c0aaa9f and later
+     - GDS
+     - +12.5 (extracted, propagated)
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 4 (ECO spacing markers), deck 0
+     - 5,923 (cells)
+     - First sign-off
