@@ -18,7 +18,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - Row A (token 6) streams with the head at 5, and row B (token 37, d = 32) waits in the second buffer entry. A ready computed from the front header alone either costs a cycle at every row boundary (0.889 beats per cycle uncontended, 0.80 at top-8) or admits B's first beat unchecked into token 5's slot.
      - serious
      - Both buffered headers are decided every cycle, and the ready after a row's last beat takes the second header's verdict.
-     - ``uncontended`` (FIGURE uncontended_beats_per_kcycle, goal 1000), ``ahead`` case in run ``ahead``
+     - ``uncontended`` (FIGURE uncontended_beats_per_kcycle, goal 1000), ``ahead`` case in run ``ordering``
    * - R2
      - A retire reservation made at R-2 is too late for a beat admitted by the ready loaded at R-2, so both reads meet on one bank at edge R and the pipeline adds the wrong word.
      - serious
@@ -28,7 +28,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - After reset slot 0 has written count 0 and top-k 0, so "written equals top-k" holds, retire sends uninitialized memory as token 0 and advances the head.
      - serious
      - Retire also needs the head slot's valid bit.
-     - ``late_first`` case in run ``ahead``; mutants of the valid term
+     - ``late_first`` case in run ``ordering``; mutants of the valid term
    * - R4
      - Ready followed only buffer occupancy, so headers and beats were taken and lost in reset, and ``tx_valid`` sent a beat in reset.
      - serious
