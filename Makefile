@@ -94,7 +94,7 @@ own-checks: $(BUILD)/final/cre_top.gds
 # Whole sign-off from a clean build: the signoff command, then the own scripts
 signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef
 	status=0; \
-	$(SIGNOFF) --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(SIGNOFF) --record --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -8,7 +8,6 @@ module cre_accum_lane (
   input  logic        in_first,
   input  logic [31:0] in_product,
   input  logic [31:0] in_sum,
-  output logic        out_valid,
   output logic [31:0] out_sum
 );
 
@@ -269,13 +268,6 @@ module cre_accum_lane (
     .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      out_valid <= 1'b0;
-    else
-      out_valid <= stage2_valid;
-  end
 
   always_ff @(posedge sum_clock) begin
     out_sum <= sum_next;

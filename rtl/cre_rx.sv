@@ -170,8 +170,8 @@ module cre_rx (
   logic                second_waits;
   logic                front_blocked;
   logic                second_blocked;
-  (* keep *) verdict_t front_verdict;
-  (* keep *) verdict_t second_verdict;
+  verdict_t            front_verdict;
+  verdict_t            second_verdict;
   logic [23:0]         front_token;
   logic [3:0]          front_topk;
   logic [15:0]         front_gate;
@@ -190,8 +190,8 @@ module cre_rx (
 
   // Decide the next data ready
   // Both outcomes come from registers, so rx_data_valid only selects between them. The
-  // candidates and both verdicts are kept as nets so that synthesis cannot move the
-  // late input back into the decision.
+  // candidates are kept as nets so that synthesis cannot move the late input back into
+  // the decision.
   logic                start_allowed;
   logic                front_ok;
   logic                second_ok;

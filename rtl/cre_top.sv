@@ -251,7 +251,6 @@ module cre_top #(
       .in_first   (product_first),
       .in_product (product),
       .in_sum     (accum_read_data[32*l+31:32*l]),
-      .out_valid  (),
       .out_sum    (sum_data[32*l+31:32*l])
     );
   end

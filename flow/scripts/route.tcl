@@ -34,8 +34,9 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup and hold on the global routes
+# Hold keeps 10 ps, because detailed routing took most of a 5 ps margin at the fast corner.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -max_utilization 70
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

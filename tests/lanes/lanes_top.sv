@@ -43,7 +43,6 @@ module lanes_top (
     .in_first   (accum_first),
     .in_product (product),
     .in_sum     (sum),
-    .out_valid  (accum_valid),
     .out_sum    (accum_sum)
   );
 
@@ -81,8 +80,25 @@ module lanes_top (
     .in_first   (chain_product_first),
     .in_product (chain_product),
     .in_sum     (read_sum),
-    .out_valid  (chain_valid),
     .out_sum    (chain_result)
   );
+
+  // Delay the valid by the accumulate lane's three stages
+  // The lane has no valid output, because the window carries its own valid with the address.
+  logic [2:0] accum_valid_delay;
+  logic [2:0] chain_valid_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accum_valid_delay <= 3'b000;
+      chain_valid_delay <= 3'b000;
+    end else begin
+      accum_valid_delay <= {accum_valid_delay[1:0], valid};
+      chain_valid_delay <= {chain_valid_delay[1:0], chain_product_valid};
+    end
+  end
+
+  assign accum_valid = accum_valid_delay[2];
+  assign chain_valid = chain_valid_delay[2];
 
 endmodule
