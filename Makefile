@@ -80,7 +80,7 @@ $(BUILD)/views/cre_top.lef: $(BUILD)/final/cre_top.odb constraints/cre_func.sdc 
 	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # The project's own sign-off scripts, each run even when an earlier one fails
-OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_slices.py|python3 scripts/check_clocks.py $(BUILD)/final/cre_top.odb
+OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_loads.py|python3 scripts/check_slices.py|python3 scripts/check_clocks.py $(BUILD)/final/cre_top.odb
 
 own-checks: $(BUILD)/final/cre_top.gds
 	mkdir -p $(BUILD)/checks

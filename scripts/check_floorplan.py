@@ -481,4 +481,13 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(f"check_floorplan: FAIL, {stop.code}", flush=True)
+            sys.exit(1)
+        raise
+    except Exception as error:
+        print(f"check_floorplan: FAIL, {type(error).__name__}: {error}", flush=True)
+        sys.exit(1)

@@ -5,7 +5,6 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 here=$repo/tests/lanes
-rtl=$(cd "${1:-$repo/rtl}" && pwd)
 work=${LANES_WORK:-$repo/build/lanes/test}
 seed=${LANES_SEED:-1}
 count=${LANES_COUNT:-240000}
@@ -17,6 +16,8 @@ fail() {
 }
 
 # check the tools and sources
+[[ -d ${1:-$repo/rtl} ]] || fail "RTL folder ${1:-$repo/rtl} is missing"
+rtl=$(cd "${1:-$repo/rtl}" && pwd)
 for tool in python3 verilator make g++; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
