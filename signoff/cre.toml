@@ -104,3 +104,57 @@ reason = "every access is a 32-bit word access, so the byte address and size are
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the register port answers every transfer with OKAY"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "tx_valid_without_reset"
+patch = "tests/faults/tx_valid_no_reset.patch"
+command = "bash scripts/xcheck.sh"
+says = "xcheck: FAIL"
+
+[[fault]]
+name = "accumulate_ties_to_odd"
+patch = "tests/faults/round_ties_odd.patch"
+command = "bash tests/lanes/run.sh"
+says = "lanes: FAIL"
+
+[[fault]]
+name = "ctrl_write_zero_topk"
+patch = "tests/faults/ctrl_zero_topk.patch"
+command = "bash tests/fabric/run.sh"
+says = "FABRIC TEST FAIL"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "BUILD=$build python3 tests/faults/plant.py scan_cut"
+command = "BUILD=$build bash scripts/scan_flush.sh"
+says = "scan_flush: FAIL"
+needs = ["$build/final/cre_top.odb", "$build/final/cre_top.v"]
+
+[[fault]]
+name = "unloaded_inverter"
+build = "BUILD=$build python3 tests/faults/plant.py unloaded"
+command = "BUILD=$build python3 scripts/check_loads.py"
+says = "check_loads: FAIL"
+needs = ["$build/final/cre_top.odb"]
+
+[[fault]]
+name = "slice_register_moved"
+build = "BUILD=$build python3 tests/faults/plant.py slice"
+command = "BUILD=$build python3 scripts/check_slices.py"
+says = "check_slices: FAIL"
+needs = ["$build/final/cre_top.odb", "$build/slices.tsv"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "BUILD=$build python3 tests/faults/plant.py slvt"
+command = "BUILD=$build python3 scripts/check_vt.py"
+says = "check_vt: FAIL"
+needs = ["$build/final/cre_top.odb"]
+
+[[fault]]
+name = "weak_clock_tap"
+build = "BUILD=$build python3 tests/faults/plant.py weak_tap"
+command = "BUILD=$build python3 scripts/check_clocks.py $build/final/cre_top.odb"
+says = "FAIL"
+needs = ["$build/final/cre_top.odb"]
