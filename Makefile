@@ -51,10 +51,14 @@ route: $(DB)/5_route.odb
 $(DB)/5_route.odb: $(DB)/4_cts.odb $(COMMON_PD) flow/scripts/route.tcl
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
+# Parasitics of the routed database
+$(DB)/5_route.spef: $(DB)/5_route.odb flow/scripts/common.tcl flow/scripts/extract.tcl
+	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_extract.log
+
 # ECO on the routed database
 eco: $(DB)/6_eco.odb
 
-$(DB)/6_eco.odb: $(DB)/5_route.odb $(COMMON_PD) flow/scripts/eco.tcl
+$(DB)/6_eco.odb: $(DB)/5_route.odb $(DB)/5_route.spef $(COMMON_PD) flow/scripts/eco.tcl
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
 
 # Fill, final database, netlist and DEF
@@ -80,22 +84,14 @@ $(BUILD)/views/cre_top.lef: $(BUILD)/final/cre_top.odb constraints/cre_func.sdc 
 	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
 
 # The project's own sign-off scripts, each run even when an earlier one fails
-OWN_CHECKS := bash scripts/scan_flush.sh|bash scripts/xcheck.sh|python3 scripts/check_vt.py|python3 scripts/check_loads.py|python3 scripts/check_slices.py|python3 scripts/check_clocks.py $(BUILD)/final/cre_top.odb
-
 own-checks: $(BUILD)/final/cre_top.gds
-	mkdir -p $(BUILD)/checks
-	status=0; IFS='|'; for check in $(OWN_CHECKS); do \
-	  name=$$(echo "$$check" | sed 's/.*\///; s/\..*//'); \
-	  echo "own check: $$check"; \
-	  eval "$$check" > $(BUILD)/checks/$$name.log 2>&1 || status=1; \
-	  tail -n 1 $(BUILD)/checks/$$name.log; \
-	done; exit $$status
+	bash scripts/own_checks.sh
 
 # Whole sign-off from a clean build: the signoff command, then the own scripts
 signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef
 	status=0; \
 	$(SIGNOFF) --record --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
-	$(MAKE) own-checks || status=1; \
+	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design

@@ -227,10 +227,12 @@ check_placement -verbose
 # The kit's deck forbids even multiples of the minimum width on M4 to M7, so the width is five times the minimum,
 # and the pin net keeps the default rule, because a wide wire at the M7 pin breaks its rectangle-only rule.
 # M4 stays at its minimum width, because a wide M4 stub leaves notches at the inverters' VIA34 pads
-# that break the same rule and trap the detailed router.
+# that break the same rule and trap the detailed router. The wide wires on M5 to M7 take the
+# LEF's spacing for wires over the minimum width (0.072 um), because the router held an ECO
+# wire to the rule's own spacing beside one of them.
 create_ndr -name clock_trunk \
   -width {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16 M8 0.04 M9 0.04 Pad 0.04} \
-  -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064 M8 0.04 M9 0.04 Pad 0.04}
+  -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.048 M5 0.072 M6 0.072 M7 0.072 M8 0.04 M9 0.04 Pad 0.04}
 foreach net [concat $trunk_nets $htree_nets] { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # Report each branch against its target

@@ -22,11 +22,31 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Track the netlist changes for incremental routing
+global_route -start_incremental
+
+# Annotate the routed wires, extracted in a session of their own, at each corner
+# Sign-off's extraction found the scan input ports 10 ps short of hold where the global-route
+# estimate had left them 10 ps of margin, so hold is repaired again on the extracted wires.
+if {![file exists $db_dir/5_route.spef]} { error "no parasitics at $db_dir/5_route.spef" }
+foreach corner {ss ff} { read_spef -corner $corner $db_dir/5_route.spef }
+
+# Read the constraints again, so that the port budgets count from the extracted mean arrival
+read_constraints
+foreach corner {ss ff} { read_spef -corner $corner $db_dir/5_route.spef }
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair hold on the extracted wires
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 15 -setup_margin 0
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair slew, capacitance and fanout with a margin
 # Placement estimates stand in for the routed wires here, so the margins cover the difference
 # that sign-off's extraction showed (3 clock gate enables 2% over their 320 ps slew limit).
 estimate_parasitics -placement
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 
 # Find the new and resized cells

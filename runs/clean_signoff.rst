@@ -1,0 +1,37 @@
+Clean sign-off
+==============
+
+``make signoff THREADS=8`` rebuilds the level from synthesis to GDS and the hand-off views, then runs ``signoff run signoff/cre.toml --record`` and the project's own checks. It was run twice from a fresh clone of the repository with an empty build folder.
+
+First run, commit 11fee22
+-------------------------
+
+The first run took 69 minutes: synthesis 1.5, floorplan 0.8, placement 6.2, clock tree 5.7, routing 31.6, ECO 9.2, fill and final views 2.2, GDS 1, views 2, sign-off 10. It ended SIGNOFF FAIL with 26 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 6 of 8: no marker is left, so both rows of signoff/pending (the ECO's spacing markers beside the wide H-tree wires of the first sign-off) had nothing under them and failed as stale
+   * - slack
+     - 32 of 36: hold at TT and FF in both modes, ``scan_in[5]`` to ``u_retire/gen_entry[13].data[125]`` SI, -0.8 ps at TT and -10.2 ps at FF (2 of 12,613 endpoints)
+   * - every other check
+     - pass (26 checks), with frozen, antenna, rebuilt, levels, faults and record not applicable
+
+The narrower M4 width of the clock trunk rule removed the markers: detailed routing ended with 0 markers after 31.6 minutes, and the ECO's 12 slew buffers routed clean beside the H-tree.
+
+The own checks did not run inside ``make signoff``: the recipe split its list of commands on ``|`` after the shell had already read the character as a pipe, and stopped with a syntax error. Run by hand on the same database, all six passed (scan flush 8 of 8 chains, four-state check in 8,632 samples, SLVT 0.00% of 44,437 cells, 0 unloaded cells, slice sites worst 0.000 um of 2,888 bits, clock report). The list now lives in ``scripts/own_checks.sh``.
+
+The hold miss is on the two scan input ports whose chains start in the retire entries. Their input delay counts from the mean clock arrival, and the capturing flops sit on a gated branch 55 ps later than the register that the budget is referenced to at FF:
+
+.. code-block:: text
+
+   0.1551   input external delay (reference register at FF)
+   0.2074 v u_retire/gen_entry[13].data[125]$_DFF_P_/SI
+   0.2098 ^ u_retire/gen_entry[13].data[125]$_DFF_P_/CLK
+   0.2177   data required time (8 ps uncertainty)
+  -0.0102   slack (VIOLATED)
+
+The routing stage had repaired hold with a 10 ps margin on global-route parasitics and left +10.95 ps, but the ECO stage, which read the routed database with placement estimates, did not look at hold again. With the routed wires extracted by the platform's rules and the constraints read again afterwards, the ECO's own timer finds the same miss (-11.65 ps at FF, 273 endpoints under a 15 ps margin). The ECO now extracts the routed database in a session of its own (extraction drops the router's patches from the wires, which the ECO's router then finds open, so it cannot share a session with routing), annotates both corners, reads the constraints again and repairs hold with a 15 ps margin before the slew repair.
