@@ -35,3 +35,35 @@ The hold miss is on the two scan input ports whose chains start in the retire en
   -0.0102   slack (VIOLATED)
 
 The routing stage had repaired hold with a 10 ps margin on global-route parasitics and left +10.95 ps, but the ECO stage, which read the routed database with placement estimates, did not look at hold again. With the routed wires extracted by the platform's rules and the constraints read again afterwards, the ECO's own timer finds the same miss (-11.65 ps at FF, 273 endpoints under a 15 ps margin). The ECO now extracts the routed database in a session of its own (extraction drops the router's patches from the wires, which the ECO's router then finds open, so it cannot share a session with routing), annotates both corners, reads the constraints again and repairs hold with a 15 ps margin before the slew repair.
+
+ECO trial on the first run's routed database
+--------------------------------------------
+
+Before a second clean run, the new ECO ran on a copy of the first run's routed database (extraction 14 s, ECO with its detailed route 12 minutes, fill and final views 2 minutes), and sign-off ran on the result with ``-D build`` naming the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - ECO trial
+   * - hold, func FF
+     - -10.2 ps
+     - +14.3 ps
+   * - hold, func TT
+     - -0.8 ps
+     - +22.0 ps
+   * - setup, func SS
+     - +15.2 ps
+     - +13.3 ps
+   * - placed cells
+     - 44,437
+     - 44,723
+   * - cell area
+     - 5,957.6 um2
+     - 5,978.5 um2
+   * - routing markers
+     - 0
+     - 1 (M5)
+
+Slack, faults (8 of 8) and every other check passed. Routing failed on one M5 spacing marker between ``clk_root`` and the net of a new hold buffer in lane 7. The LEF asks 0.072 um of spacing beside a wire wider than the minimum, and the clock trunk rule gave 0.048 um on M5 and 0.064 um on M6 and M7, which the router held the new wire to. The rule now gives 0.072 um on M5 to M7. ``record`` failed because runs/signoff.csv still held the first sign-off's figures.

@@ -66,3 +66,23 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 4 (ECO spacing markers), deck 0
      - 5,923 (cells)
      - First sign-off
+   * - first clean ``make signoff``
+     - 11fee22
+     - sign-off
+     - +15.2 (extracted, propagated)
+     - 0
+     - -10.2 (FF, two scan input ports)
+     - 0
+     - 0, deck 0
+     - 5,958 (cells)
+     - Clean sign-off
+   * - ECO with hold repair on extracted wires, on that routed database
+     - 0f76525's ECO
+     - sign-off
+     - +13.3 (extracted, propagated)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 1 M5 spacing marker, deck 0
+     - 5,979 (cells)
+     - Clean sign-off
