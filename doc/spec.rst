@@ -201,7 +201,7 @@ In each band the slice script places the 32-bit registers as columns. The read r
 Clock
 -----
 
-The clock enters at the southwest corner, where the chip's clock spine ends. A trunk on M7, at double width and spacing, runs from the pin to the centre of the block and splits there into a balanced H-tree, so that every tap has the same trunk delay. Leaf trees hang from the taps. Each macro clock pin gets its own buffer at leaf depth, matched to the registers that feed and capture it, because one macro's two clock pins (25 fF each) load a leaf as much as about a hundred flops (finding R11).
+The clock enters at the southwest corner, where the chip's clock spine ends. A trunk on M7 runs from the pin to the centre of the block and splits there into a balanced H-tree, so that every tap has the same trunk delay. The trunk and the H-tree are routed with a non-default rule: five times the minimum width on M5 to M7, with the 0.072 um spacing that the LEF asks beside wide wires, and the minimum width at double spacing on M4, because a wide M4 stub leaves notches at the inverters' via pads. Leaf trees hang from the taps. Each macro clock pin gets its own buffer at leaf depth, matched to the registers that feed and capture it, because one macro's two clock pins (25 fF each) load a leaf as much as about a hundred flops (finding R11).
 
 The farthest sink is about 255 um from the pin along the trunk and tree, which puts insertion at about 300 to 340 ps at SS against the 350 ps limit (finding R8). The 80 ps skew budget is shared as 20 ps between taps, 40 ps within leaf trees, and 20 ps for clock gates and on-chip variation. Registers on port paths must stay within 5% of the period (56 ps) of the mean clock arrival at every corner.
 
@@ -238,6 +238,8 @@ Timing budgets
      - 3% per rail, with 2 mW per macro
    * - SLVT
      - at most 28% of cells, LVT first, SLVT only where repair needs it
+   * - Repair margins
+     - setup 10 ps after the clock tree and 5 ps on global routes; hold 15 ps after the clock tree, 10 ps on global routes and 15 ps in the ECO on the extracted routed wires, where the global-route estimate had left the scan input ports 20 ps better than extraction
 
 Size
 ----

@@ -67,3 +67,74 @@ Before a second clean run, the new ECO ran on a copy of the first run's routed d
      - 1 (M5)
 
 Slack, faults (8 of 8) and every other check passed. Routing failed on one M5 spacing marker between ``clk_root`` and the net of a new hold buffer in lane 7. The LEF asks 0.072 um of spacing beside a wire wider than the minimum, and the clock trunk rule gave 0.048 um on M5 and 0.064 um on M6 and M7, which the router held the new wire to. The rule now gives 0.072 um on M5 to M7. ``record`` failed because runs/signoff.csv still held the first sign-off's figures.
+
+Second run, commit 0f76525
+--------------------------
+
+The second run rebuilt commit 0f76525 from a fresh clone with an empty build folder and ended SIGNOFF PASS, with 29 checks passing and frozen, antenna, rebuilt, levels and record not applicable (``--record`` wrote runs/signoff.csv instead of comparing it). All six own checks passed, and ``make signoff`` exited 0. It took 79 minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - synthesis
+     - 1.5
+     - 37,494 cells, 34,905 of them logic, 5,884 registers
+   * - floorplan, placement
+     - 6.0
+     - 2,888 slice registers on their sites
+   * - clock tree and repair
+     - 4.8
+     - setup +3.1 ps (ports) and hold +13.4 ps (FF) on placement estimates, no SLVT cell
+   * - routing
+     - 32.9
+     - global route 8.7 minutes, repair on global routes 5 minutes (setup +4.4 ps, hold +11.0 ps), detailed route in 7 iterations to 0 markers, no antenna violation
+   * - extraction, ECO
+     - 12.0
+     - hold -11.7 ps at FF on the extracted wires before repair, 242 hold buffers and 12 slew buffers, 254 cells changed, 0 router markers
+   * - fill, final views, GDS
+     - 3.3
+     - 
+   * - hand-off views
+     - 2.2
+     - LEF, Liberty and SPEF at SS and FF, netlist, SDC
+   * - sign-off
+     - 14.5
+     - SIGNOFF PASS, faults 8 of 8
+   * - own checks
+     - 2.8
+     - 6 of 6
+
+.. list-table:: Main figures (runs/signoff.csv, recorded by this run)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst (func SS)
+     - +14.8 ps
+   * - hold slack, worst (func FF)
+     - +13.1 ps (SS +35.8 ps, TT +22.0 ps)
+   * - clock latency (mean at SS), skew, port skew
+     - 252 ps, 25.0 ps, 11.7 ps
+   * - clock-pin slew, worst at TT
+     - 30.7 ps
+   * - power (workload, typical corner)
+     - 70.8 mW, 56.0 mW of it in the macros, 1.1 mW leakage
+   * - static IR drop
+     - 2.34% (16.4 mV)
+   * - die, core
+     - 96.66 x 161.46 um (15,607 um2), 92.34 x 157.14 um (14,510 um2)
+   * - placed cells, cell area, utilization after fill
+     - 44,679, 5,975.3 um2, 57.0%
+   * - wire length, vias
+     - 254,201 um, 435,298
+   * - DRC
+     - 0 violations on 36 of 170 windows, 12,742 markers in 17 rules that stock blocks break too
+   * - coverage, mutants
+     - 100% of lines and branches, 96.7% of 30 and 100% of 20 control
+
+Own checks on the same database: scan flush 8 of 8 chains with their traced length and inversion, four-state check with no unknown control output bit in 8,632 samples, SLVT 0.00% of 44,679 cells, 0 unloaded cells, slice sites worst 0.000 um of 2,888 bits, and the clock report within its limits at every mode and corner.
+
+The run's own clock report read the routed database without its SPEF, and its extraction filled the database but not the timer, so it timed the tree without wires (197.2 ps latest sink at SS against sign-off's 252 ps mean). Its limits still held, but the figures were not those of the routed wires. The report now passes the extracted parasitics to the timer through a SPEF file. Run again on the same database, it reads 301.5 ps latest sink and 32.8 ps skew for ``clk`` at SS, with a mean of 252.4 ps, which matches sign-off's mean latency.

@@ -86,3 +86,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 1 M5 spacing marker, deck 0
      - 5,979 (cells)
      - Clean sign-off
+   * - second clean ``make signoff``
+     - 0f76525
+     - sign-off, SIGNOFF PASS
+     - +14.8 (extracted, propagated)
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0, deck 0
+     - 5,975 (cells)
+     - Clean sign-off

@@ -25,6 +25,6 @@ The 19 cells had three causes:
      - 37,367
    * - commit 11fee22, synthesis
      - 0
-     - 37,502
+     - 37,494
 
-The synthesized cell count rose by 135, because ABC maps the receive port and the accumulate lanes differently once the kept nets are gone (``u_rx`` 1,523 to 1,565 cells, each accumulate lane 2,020 to 2,031). The count on the routed database of commit 11fee22 is in the record Clean sign-off.
+The synthesized cell count rose by 127, because ABC maps the receive port and the accumulate lanes differently once the kept nets are gone (``u_rx`` 1,523 to 1,565 cells, each accumulate lane 2,020 to 2,031). On the final database of the second clean sign-off run (commit 0f76525, run record Clean sign-off), ``check_loads`` passes with 0 of 44,679 cells unloaded.

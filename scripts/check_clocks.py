@@ -49,7 +49,13 @@ if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   puts "NOTE parasitics read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
+  # Extraction fills the database, not the timer, so the parasitics go through a SPEF file
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(CHECK_WORK)/extracted_$::env(CHECK_MODE)_$code.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   puts "NOTE parasitics extracted from the routed wires"
 } else {
   source $platform/setRC.tcl
@@ -225,6 +231,7 @@ puts "DONE"
 def run_session(database, mode, corner, spef, workdir, timeout):
     script = workdir / "session.tcl"
     env = dict(os.environ, CHECK_DB=str(database), CHECK_SDC=MODES[mode], CHECK_CORNER=CORNERS[corner],
+               CHECK_MODE=mode, CHECK_WORK=str(workdir.resolve()),
                CHECK_SPEF=spef.replace("{corner}", corner) if spef else "")
     log = workdir / f"{mode}_{corner}.log"
     try:
