@@ -45,7 +45,7 @@ The logs are build/cre/logs/8_views_ss.log, 8_views_ff.log and 8_views.log. The 
 Outline and pins
 ----------------
 
-The outline is the abstract's ``SIZE``. The current build is 96.714 um wide and 161.460 um high, with the core 2.16 um inside the die on all sides. The signal pins are 0.5 um deep from the block edge.
+The outline is the abstract's ``SIZE``. The build of the second clean sign-off run is 96.660 um wide and 161.460 um high, with the core 2.16 um inside the die on all sides. The signal pins are 0.5 um deep from the block edge.
 
 .. list-table::
    :header-rows: 1
