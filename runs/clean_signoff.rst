@@ -138,3 +138,7 @@ The second run rebuilt commit 0f76525 from a fresh clone with an empty build fol
 Own checks on the same database: scan flush 8 of 8 chains with their traced length and inversion, four-state check with no unknown control output bit in 8,632 samples, SLVT 0.00% of 44,679 cells, 0 unloaded cells, slice sites worst 0.000 um of 2,888 bits, and the clock report within its limits at every mode and corner.
 
 The run's own clock report read the routed database without its SPEF, and its extraction filled the database but not the timer, so it timed the tree without wires (197.2 ps latest sink at SS against sign-off's 252 ps mean). Its limits still held, but the figures were not those of the routed wires. The report now passes the extracted parasitics to the timer through a SPEF file. Run again on the same database, it reads 301.5 ps latest sink and 32.8 ps skew for ``clk`` at SS, with a mean of 252.4 ps, which matches sign-off's mean latency.
+
+Sign-off's DRC deck draws 36 of the die's 170 windows in a run. Three more draws on the second run's GDS, ``signoff run signoff/cre.toml --only drc --seed N`` with N = 2, 3 and 4, each passed with no violation beyond the stock markers (13,090, 12,971 and 12,649 markers in 18 rules that stock blocks break too). How far the four draws overlap was not counted.
+
+After the clock report's fix, ``signoff run signoff/cre.toml --only faults`` on a copy of the second run's build again caught all 8 planted faults. The clock report, now timing the extracted wires, passed on the clean copy and failed on the weakened H-tree tap with 411.6 ps insertion, 142.9 ps skew and 86.0 ps port-register spread for ``clk`` at SS.
