@@ -142,3 +142,8 @@ The run's own clock report read the routed database without its SPEF, and its ex
 Sign-off's DRC deck draws 36 of the die's 170 windows in a run. Three more draws on the second run's GDS, ``signoff run signoff/cre.toml --only drc --seed N`` with N = 2, 3 and 4, each passed with no violation beyond the stock markers (13,090, 12,971 and 12,649 markers in 18 rules that stock blocks break too). How far the four draws overlap was not counted.
 
 After the clock report's fix, ``signoff run signoff/cre.toml --only faults`` on a copy of the second run's build again caught all 8 planted faults. The clock report, now timing the extracted wires, passed on the clean copy and failed on the weakened H-tree tap with 411.6 ps insertion, 142.9 ps skew and 86.0 ps port-register spread for ``clk`` at SS.
+
+Third run, commit 7c7ea87
+-------------------------
+
+A third clean run rebuilt commit 7c7ea87, which has the corrected clock report, in 72 minutes. It ended SIGNOFF PASS with the same 29 checks, all six own checks passed, and ``make signoff`` exited 0. Every figure that it recorded equals the second run's value in runs/signoff.csv, because the flow scripts did not change between the two commits and the thread count was the same. Inside ``make signoff`` the clock report now reads 301.5 ps latest sink, 32.8 ps skew and a 252.4 ps mean for ``clk`` at SS.

@@ -8,7 +8,7 @@ The picture shows the routed block of the second clean sign-off run before fill 
 
 ## Targets
 
-Measured figures come from the second clean `make signoff` run (run record Clean sign-off), which rebuilt commit 0f76525 from an empty build folder, unless a row says otherwise. The run ended SIGNOFF PASS with 29 checks passing and nothing pending, and the project's own checks passed.
+Measured figures come from the second clean `make signoff` run (run record Clean sign-off), which rebuilt commit 0f76525 from an empty build folder. A third clean run, on commit 7c7ea87, which has the corrected clock report, recorded the same figures. Both runs ended SIGNOFF PASS with 29 checks passing and nothing pending, and the project's own checks passed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -29,7 +29,7 @@ Measured figures come from the second clean `make signoff` run (run record Clean
 
 ## Status
 
-Closed: the specification, interface and review table; both protocol models (`make model`); the whole RTL at `LANES = 8`; the reference model and the testbench (twelve runs, coverage 100% of lines and branches, mutants 96.7% and 100% of control); synthesis, floorplan, placement, the scripted clock tree, routing, the ECO with hold repair on extracted wires, fill, GDS and the hand-off views of the full design; and a whole sign-off of that build from a clean checkout, `make signoff` on commit 0f76525, which ended SIGNOFF PASS (29 checks, among them slack in both modes at SS, TT and FF, clocks, electrical, equivalence, gatesim, crossings, power, IR drop, DRC, LVS and 8 planted faults) with the project's six own checks passing. signoff/pending is empty. The clock report figures in the table come from the corrected report run on that database (run record Clean sign-off).
+Closed: the specification, interface and review table; both protocol models (`make model`); the whole RTL at `LANES = 8`; the reference model and the testbench (twelve runs, coverage 100% of lines and branches, mutants 96.7% and 100% of control); synthesis, floorplan, placement, the scripted clock tree, routing, the ECO with hold repair on extracted wires, fill, GDS and the hand-off views of the full design; and a whole sign-off of that build from a clean checkout, `make signoff` on commit 0f76525, which ended SIGNOFF PASS (29 checks, among them slack in both modes at SS, TT and FF, clocks, electrical, equivalence, gatesim, crossings, power, IR drop, DRC, LVS and 8 planted faults) with the project's six own checks passing. signoff/pending is empty. The clock report figures in the table come from the corrected report, which ran inside the third clean run.
 
 Open: one mutant survives (bank 0 macro 0's write enable stuck at 1, which rewrites the last written word with the same data, so no test at the ports can tell it apart). The macros' timing and power rest on their typical view, so those figures are estimates. Sign-off's DRC deck draws 36 of the die's 170 windows in a run; three more draws on the same GDS (`--seed` 2, 3 and 4) also passed, but how far the four draws overlap was not counted, so some windows may never have been checked. The four-state check runs on the RTL only, and the scan flush has no delays. The pipeline Murphi model is cut down to finish in about 150 s (Cantaloupe-CRE protocol models).
 
@@ -59,7 +59,7 @@ It runs the reference model's tests, the lane and register-port unit tests, the 
 | `make unit-tests` | reference model, lane and register-port tests |
 | `make bench` | testbench, coverage and mutants under sign-off |
 
-`make signoff THREADS=8` took 79 minutes on this machine's 15 cores, with at most about 9 GB of memory in detailed routing, and most of the time in detailed routing and sign-off.
+`make signoff THREADS=8` took 72 to 79 minutes on this machine's 15 cores, with at most about 9 GB of memory in detailed routing, and most of the time in detailed routing and sign-off.
 
 ## Documents
 
