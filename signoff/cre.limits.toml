@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; ceiling at twice that
-cells = 100000
+# planned size is about 39,000 cells after the first synthesis at LANES = 8; ceiling at twice that
+cells = 78000
 
 [limits]
 ir_drop_pct = 3
@@ -95,3 +95,8 @@ min = 850
 [[goal]]
 figure = "bench_uncontended_beats_per_kcycle"
 min = 1000
+
+# outline at RTL freeze, 96.66 x 161.46 um at 52% starting utilization and about 1.7:1
+[[goal]]
+figure = "die_area_um2"
+max = 15700
