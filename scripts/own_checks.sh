@@ -12,6 +12,7 @@ mkdir -p "$logs"
 checks=(
   "scan_flush:bash scripts/scan_flush.sh"
   "xcheck:bash scripts/xcheck.sh"
+  "xcheck_netlist:bash scripts/xcheck_netlist.sh"
   "check_vt:python3 scripts/check_vt.py"
   "check_loads:python3 scripts/check_loads.py"
   "check_slices:python3 scripts/check_slices.py"

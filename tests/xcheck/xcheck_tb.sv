@@ -83,14 +83,30 @@ module xcheck_tb;
     end
   endtask
 
+  // Count the unknown scan_out bits of a stitched netlist apart
+  // A stitched chain ends on any scan flop, often a data register that has no reset, so scan_out is only
+  // defined in shift. Before stitching it is tied low and judged with the control outputs.
+  bit stitched = 1'b0;
+  int scan_samples = 0;
+  int scan_unknowns = 0;
+
+  initial stitched = $test$plusargs("stitched");
+
   task automatic check_outputs();
     check_bit(rx_hdr_ready, "rx_hdr_ready");
     check_bit(rx_data_ready, "rx_data_ready");
     check_bit(tx_valid, "tx_valid");
     check_bit(ahb_hreadyout, "ahb_hreadyout");
     check_bit(ahb_hresp, "ahb_hresp");
-    for (int i = 0; i < 8; i++)
-      check_bit(scan_out[i], $sformatf("scan_out[%0d]", i));
+    for (int i = 0; i < 8; i++) begin
+      if (!stitched) begin
+        check_bit(scan_out[i], $sformatf("scan_out[%0d]", i));
+      end else begin
+        scan_samples++;
+        if (scan_out[i] !== 1'b0 && scan_out[i] !== 1'b1)
+          scan_unknowns++;
+      end
+    end
   endtask
 
   // Sample the outputs at every edge of either clock, before the edge takes effect
@@ -176,10 +192,21 @@ module xcheck_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Print the figures that the scripts read
+  task automatic report_figures();
+    $display("FIGURE control_bit_samples %0d", samples);
+    $display("FIGURE unknown_in_reset %0d", unknowns_in_reset);
+    $display("FIGURE unknown_after_reset %0d", unknowns);
+    $display("FIGURE core_cycles_after_reset %0d", cycles_after_reset);
+    if (stitched)
+      $display("FIGURE scan_out_unknown %0d of %0d, not judged", scan_unknowns, scan_samples);
+  endtask
+
   // Stop a run that hangs
   initial begin
     #5000;
     $display("FAIL watchdog at %0t ps: %0d headers, %0d beats, %0d retired", $realtime, headers, beats, retired);
+    report_figures();
     $display("XCHECK FAIL");
     $finish;
   end
@@ -244,10 +271,7 @@ module xcheck_tb;
       wait_cycles(1);
 
     // Report
-    $display("FIGURE control_bit_samples %0d", samples);
-    $display("FIGURE unknown_in_reset %0d", unknowns_in_reset);
-    $display("FIGURE unknown_after_reset %0d", unknowns);
-    $display("FIGURE core_cycles_after_reset %0d", cycles_after_reset);
+    report_figures();
     if (unknown_at_start == 0)
       $display("FAIL no control output started unknown, so the run is not four-state");
     if (headers != ROWS || beats != BEATS || retired != BEATS)
