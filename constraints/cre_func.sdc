@@ -20,6 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock-path slew
+# Every pin of both clock trees, from the clock port through the repeaters and clock gates to
+# the register and macro clock pins, is held to 75 ps at every corner. The specification
+# derives it from the 60 ps clock-pin slew at the typical corner, scaled by the slow corner's
+# delay ratio of 1.25 (see the specification, Clock tree).
+set clock_slew_limit 75
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # Scan enable held low in functional mode. The placement and later stages set
 # ::cre_scan_en_free to 1 to leave it free, so that shift paths get hold repair too.
 if {![info exists ::cre_scan_en_free] || !$::cre_scan_en_free} {
@@ -85,13 +93,16 @@ set_output_delay {*}$hclk_outside -max [expr {$scan_share * $hclk_period}] [get_
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable in the flow
-# The placement and later stages leave scan_en free so that shift paths get hold repair. Its
-# setup check is dropped there, because scan_en only changes between shift and capture at the
-# 200 MHz shift rate, and the shift mode times it against its own 5000 ps period at sign-off.
+# The placement and later stages leave scan_en free, so that its fan-out tree and the shift
+# paths are sized and hold-repaired. The shift budget leaves 3000 ps of the 5000 ps period
+# inside the block, so the input delay here is each period less 3000 ps (negative), which
+# times scan_en exactly as the shift mode does at sign-off.
 if {[info exists ::cre_scan_en_free] && $::cre_scan_en_free} {
-  set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
+  set scan_en_inside 3000
+  set_input_delay {*}$clk_outside -max [expr {$clk_period - $scan_en_inside}] [get_ports scan_en]
   set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
+  set_input_delay {*}$hclk_outside -max [expr {$hclk_period - $scan_en_inside}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 }
 
 # Reset inputs

@@ -20,9 +20,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold the scan enable high, which selects the scan input of every flop and opens every
-# clock gate for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Clock-path slew
+# Every pin of both clock trees, from the clock port through the repeaters and clock gates to
+# the register and macro clock pins, is held to 75 ps at every corner. The specification
+# derives it from the 60 ps clock-pin slew at the typical corner, scaled by the slow corner's
+# delay ratio of 1.25 (see the specification, Clock tree).
+set clock_slew_limit 75
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -57,6 +61,16 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$hclk_outside -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[7]}]
 
+# Scan enable
+# The tester drives scan_en like a chain input, so it gets the same 2000 ps of the period
+# outside the block. It is timed against both clocks, so that the scan flops and clock gates
+# of each chain check setup and hold against their own clock. Its clk budget into hclk
+# registers, and the hclk budget into clk registers, fall under the crossing bounds below.
+set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
+
 # Receive port
 set rx_inputs [get_ports -filter "direction == input" rx_*]
 set rx_outputs [get_ports -filter "direction == output" rx_*]
@@ -83,8 +97,8 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # Functional ports
 # Keep the functional budgets so that every port has its clock, but leave the paths untimed
-# in shift. Every flop then loads its scan input, so nothing that these ports carry is
-# captured, and the tester holds them steady.
+# in shift. The tester holds them steady for the whole test, and their capture paths are
+# timed at the functional periods in func.
 set_false_path -from [concat $rx_inputs $tx_inputs $ahb_inputs]
 set_false_path -to [concat $rx_outputs $tx_outputs $ahb_outputs]
 

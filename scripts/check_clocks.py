@@ -13,7 +13,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MODES = {"func": "constraints/cre_func.sdc", "shift": "constraints/cre_shift.sdc"}
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 FIELDS = {"clock", "period", "sinks", "insertion", "insertion_pin", "earliest_pin", "skew", "slew", "slew_pin",
-          "tree_slew", "tree_slew_pin", "mean", "spread", "spread_pin", "port_registers"}
+          "tree_slew", "tree_slew_pin", "tree_pins", "slew_limit", "over_limit", "mean", "spread", "spread_pin",
+          "port_registers"}
 
 SESSION = r"""
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -70,6 +71,11 @@ if {$::env(CHECK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
+# The clock-path slew limit that the mode's constraints set
+if {![info exists ::clock_slew_limit] || ![string is double -strict $::clock_slew_limit]} {
+  error "$::env(CHECK_SDC) sets no clock_slew_limit for set_max_transition -clock_path"
+}
+
 # Trace each clock from its port through repeaters and clock gates, counting inversions
 proc trace {net inverted} {
   global sinks tree_pins gates
@@ -79,12 +85,12 @@ proc trace {net inverted} {
     set master [$inst getMaster]
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-      lappend tree_pins $name
+      lappend tree_pins $name "[$inst getName]/Y"
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} { trace $output [expr {$inverted ^ [regexp {^(INV|CKINV)} [$master getName]]}] }
     } elseif {[string match ICG* [$master getName]]} {
       if {$inverted} { error "clock gate $name receives an inverted clock" }
-      lappend tree_pins $name
+      lappend tree_pins $name "[$inst getName]/GCLK"
       lappend gates $inst
       trace [[$inst findITerm GCLK] getNet] 0
     } else {
@@ -200,10 +206,20 @@ dict for {clock_name entry} $traced {
     set value [get_property [get_pins $sink] slew_max]
     if {$slew eq "" || $value > [lindex $slew 0]} { set slew [list $value $sink] }
   }
+  # Every pin of the tree, the clock port, repeaters, clock gates and sinks, against the clock-path limit
   set tree_slew [list 0 -]
-  foreach pin $tree_pins {
-    set value [get_property [get_pins $pin] slew_max]
+  set over {}
+  set port_name [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
+  set all_pins [concat $tree_pins $sinks]
+  foreach pin [concat [list $port_name] $all_pins] {
+    set object [expr {$pin eq $port_name ? [get_ports $pin] : [get_pins $pin]}]
+    set value [get_property $object slew_max]
+    if {![string is double -strict $value]} { error "$pin has no slew" }
     if {$value > [lindex $tree_slew 0]} { set tree_slew [list $value $pin] }
+    if {$value > $::clock_slew_limit} { lappend over [list $value $pin] }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    puts [format "OVER clock=%s slew=%.1f pin=%s" $clock_name {*}$item]
   }
 
   # Spread of port registers around the mean of all registers, each taken midway between early and late
@@ -220,9 +236,10 @@ dict for {clock_name entry} $traced {
     set off [expr {abs($middle - $mean)}]
     if {$off > [lindex $spread 0]} { set spread [list $off $sink] }
   }
-  puts [format "FIGURE clock=%s period=%.1f sinks=%d gates=%d insertion=%.1f insertion_pin=%s earliest=%.1f earliest_pin=%s skew=%.1f slew=%.1f slew_pin=%s tree_slew=%.1f tree_slew_pin=%s mean=%.1f spread=%.1f spread_pin=%s port_registers=%d" \
+  puts [format "FIGURE clock=%s period=%.1f sinks=%d gates=%d insertion=%.1f insertion_pin=%s earliest=%.1f earliest_pin=%s skew=%.1f slew=%.1f slew_pin=%s tree_slew=%.1f tree_slew_pin=%s tree_pins=%d slew_limit=%.1f over_limit=%d mean=%.1f spread=%.1f spread_pin=%s port_registers=%d" \
     $clock_name $period [llength $sinks] [llength $gates] {*}$insertion {*}$first \
-    [expr {[lindex $insertion 0] - [lindex $first 0]}] {*}$slew {*}$tree_slew $mean {*}$spread $counted]
+    [expr {[lindex $insertion 0] - [lindex $first 0]}] {*}$slew {*}$tree_slew [expr {[llength $all_pins] + 1}] \
+    $::clock_slew_limit [llength $over] $mean {*}$spread $counted]
 }
 puts "DONE"
 """
@@ -256,11 +273,13 @@ def run_session(database, mode, corner, spef, workdir, timeout):
             figures[values["clock"]] = values
         elif line.startswith("NOTE "):
             notes.append(line[5:])
+        elif line.startswith("OVER "):
+            notes.append(line)
     return mode, corner, (figures, notes), None
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock insertion, skew, slew and port-register spread at every mode and corner")
+    parser = argparse.ArgumentParser(description="Clock insertion, skew, clock-path slew at every pin of the tree and port-register spread at every mode and corner")
     parser.add_argument("database", nargs="?", default="build/cre/db/4_cts.odb")
     parser.add_argument("--spef", help="parasitics to read, with {corner} for the corner name")
     parser.add_argument("--report", default="build/cre/reports/check_clocks.rpt")
@@ -300,7 +319,7 @@ def main():
                 results[mode, corner] = result
 
     lines = [f"{'mode':6} {'corner':6} {'clock':5} {'sinks':>6} {'insert ps':>9} {'skew ps':>8} {'slew ps':>8} "
-             f"{'tree slew':>9} {'mean ps':>8} {'spread ps':>9} {'limit':>6} {'port regs':>9}"]
+             f"{'tree slew':>9} {'limit':>6} {'over':>5} {'mean ps':>8} {'spread ps':>9} {'limit':>6} {'port regs':>9}"]
     details = []
     for mode in MODES:
         for corner in CORNERS:
@@ -314,16 +333,19 @@ def main():
                     failures.append(f"{mode} {corner} {clock}")
                     continue
                 value = figures[clock]
-                number = {key: float(value[key]) for key in ("period", "insertion", "skew", "slew", "tree_slew", "mean", "spread")}
+                number = {key: float(value[key]) for key in ("period", "insertion", "skew", "slew", "tree_slew", "slew_limit", "mean", "spread")}
                 spread_limit = max(args.spread_share * number["period"], 30.0)
                 lines.append(f"{mode:6} {corner:6} {clock:5} {value['sinks']:>6} {number['insertion']:9.1f} {number['skew']:8.1f} "
-                             f"{number['slew']:8.1f} {number['tree_slew']:9.1f} {number['mean']:8.1f} {number['spread']:9.1f} "
+                             f"{number['slew']:8.1f} {number['tree_slew']:9.1f} {number['slew_limit']:6.1f} {value['over_limit']:>5} {number['mean']:8.1f} {number['spread']:9.1f} "
                              f"{spread_limit:6.1f} {value['port_registers']:>9}")
                 details.append(f"{mode} {corner} {clock}: latest {value['insertion_pin']}, earliest {value['earliest_pin']}, "
                                f"slowest edge {value['slew_pin']}, slowest tree pin {value['tree_slew_pin']}, furthest port register {value['spread_pin']}")
                 checks = [("insertion", number["insertion"], args.insertion),
                           ("skew", number["skew"], args.skew),
-                          ("port-register spread", number["spread"], spread_limit)]
+                          ("port-register spread", number["spread"], spread_limit),
+                          ("clock-path slew", number["tree_slew"], number["slew_limit"])]
+                if int(value["over_limit"]) and number["tree_slew"] <= number["slew_limit"]:
+                    failures.append(f"{mode} {corner} {clock} {value['over_limit']} pins over the clock-path slew limit")
                 if corner == "tt":
                     checks.append(("clock-pin slew", number["slew"], args.slew))
                 for name, figure, limit in checks:
@@ -336,7 +358,7 @@ def main():
     if failures:
         print(f"FAIL: {len(failures)} problems, report in {args.report}", flush=True)
         sys.exit(1)
-    print(f"PASS: insertion, skew, slew and port-register spread within limits at every mode and corner, report in {args.report}", flush=True)
+    print(f"PASS: insertion, skew, the slew of every tree pin and port-register spread within limits at every mode and corner, report in {args.report}", flush=True)
 
 
 if __name__ == "__main__":

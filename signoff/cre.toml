@@ -36,7 +36,15 @@ output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Ports without a budget of their own: clocks, resets, the scan enable, and the functional ports in shift
+# Scan enable in shift, with the share of the period that the chain ends have (2000 of 5000 ps)
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Ports without a budget of their own: clocks, resets, the scan enable in func, and the functional ports in shift
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -88,8 +96,8 @@ reason = "the core's internal reset, synchronized into hclk to clear the snapsho
 [[crossing]]
 scheme = "static"
 modes = ["shift"]
-from = ["rx_*", "tx_ready"]
-reason = "the tester holds the receive and retire inputs steady during shift, and every flop then loads its scan input"
+from = ["rx_*", "tx_ready", "ahb_*"]
+reason = "the tester holds the receive, retire and register-port inputs steady during the whole test, and their capture paths are timed at the functional periods in func"
 
 # Ports that the specification leaves unused
 [[allow]]
@@ -158,3 +166,24 @@ build = "BUILD=$build python3 tests/faults/plant.py weak_tap"
 command = "BUILD=$build python3 scripts/check_clocks.py $build/final/cre_top.odb"
 says = "FAIL"
 needs = ["$build/final/cre_top.odb"]
+
+[[fault]]
+name = "tx_valid_reset_tied_off"
+build = "BUILD=$build python3 tests/faults/plant.py tx_valid_reset"
+command = "BUILD=$build bash scripts/xcheck_netlist.sh"
+says = "xcheck_netlist: FAIL"
+needs = ["$build/final/cre_top.v"]
+
+[[fault]]
+name = "slow_clock_twig"
+build = "BUILD=$build python3 tests/faults/plant.py slow_twig"
+command = "BUILD=$build python3 scripts/check_clocks.py $build/final/cre_top.odb"
+says = "clock-path slew"
+needs = ["$build/final/cre_top.odb"]
+
+[[fault]]
+name = "window_write_enable_stuck"
+patch = "tests/faults/wen_stuck_bank0_macro0.patch"
+command = "bash tests/write_ports/run.sh"
+says = "write_ports: FAIL"
+

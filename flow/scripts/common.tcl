@@ -160,3 +160,46 @@ proc macro_slot {inst} {
   if {[llength $numbers] != 1} { error "macro [$inst getName] names no single macro index" }
   return [list $bank [lindex $numbers 0]]
 }
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split {iterm x y} loads into groups of at most size, cutting along the longer side
+proc split_loads {loads size {count 0}} {
+  if {$count == 0} { set count [expr {([llength $loads] + $size - 1) / $size}] }
+  if {$count <= 1} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $first / double($count))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $first] \
+    [split_loads [lrange $sorted $cut end] $size [expr {$count - $first}]]]
+}
+
+proc group_centre {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+}
+
+# Print the worst hold at FF from each group of input ports
+proc report_port_hold {stage} {
+  foreach {group pattern} {scan_in scan_in* scan_en scan_en rx rx_* tx tx_* ahb ahb_*} {
+    set paths [find_timing_paths -from [get_ports $pattern] -path_delay min -sort_by_slack -group_path_count 1 -scenes ff]
+    if {![llength $paths]} {
+      puts "HOLD $stage $group none"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "HOLD %s %s %.1f %s" $stage $group [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}

@@ -90,13 +90,15 @@ build_free $clk_net clk nearest_tap
 
 # Place the trunk from the entry beside the bank 0 column up to the centre row and across to the centre
 lassign [entry_point {*}[pin_centre clk]] entry_x entry_y
-set trunk_step [expr {110.0 * $dbu}]
+# Keep trunk segments to about 60 um, because a 106 um segment partly on M4 left 98 ps of slew
+# at the root inverter's input at SS, over the 75 ps clock-path limit.
+set trunk_step [expr {60.0 * $dbu}]
 set rise [expr {abs($centre_y - $entry_y)}]
 set run [expr {abs($centre_x - $entry_x)}]
 set segments [expr {int(ceil(($rise + $run) / $trunk_step))}]
 
-# Keep the count of inverters to every branch even: the trunk, two H-tree levels, the tap and the twig
-if {($segments + 1 + 3 + 1) % 2} { incr segments }
+# Keep the count of inverters to every branch even: the trunk, three H-tree levels, the tap and the twig
+if {($segments + 1 + 4 + 1) % 2} { incr segments }
 set net $clk_net
 set trunk_nets {}
 for {set k 0} {$k <= $segments} {incr k} {
@@ -115,7 +117,9 @@ for {set k 0} {$k <= $segments} {incr k} {
   set net $output
 }
 
-# Branch the H-tree from the root north and south, then east and west to the nodes above the taps
+# Branch the H-tree from the root north and south, east and west, then to one inverter at each tap
+# A tap's own inverter drives its tap copies over a short wire. Copies hung on the east and
+# west node's long wire got 75 ps of slew at SS.
 set htree_nets {}
 set tap_parents {}
 foreach side_y {-1 1} {
@@ -128,7 +132,12 @@ foreach side_y {-1 1} {
     set level2 [clock_net [$level1 getName]_[expr {$side_x < 0 ? "west" : "east"}]]
     clock_buffer [$level2 getName]_buffer $trunk_cell $x2 $y1 $level1 $level2
     lappend htree_nets $level2
-    foreach step_y {-1 1} { lappend tap_parents $level2 }
+    foreach step_y {-1 1} {
+      set level3 [clock_net [$level2 getName]_[expr {$step_y < 0 ? "low" : "high"}]]
+      clock_buffer [$level3 getName]_buffer $trunk_cell $x2 [expr {$y1 + $step_y * $eighth_y}] $level2 $level3
+      lappend htree_nets $level3
+      lappend tap_parents $level3
+    }
   }
 }
 

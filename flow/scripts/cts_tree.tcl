@@ -26,11 +26,6 @@ proc clock_buffer {name cell x y input output} {
   return $inst
 }
 
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -89,31 +84,6 @@ proc entry_point {x y} {
     }
   }
   return [list $x $y]
-}
-
-# Split {iterm x y} loads into groups of at most size, cutting along the longer side
-proc split_loads {loads size {count 0}} {
-  if {$count == 0} { set count [expr {([llength $loads] + $size - 1) / $size}] }
-  if {$count <= 1} { return [list $loads] }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set first [expr {$count / 2}]
-  set cut [expr {round([llength $sorted] * $first / double($count))}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $first] \
-    [split_loads [lrange $sorted $cut end] $size [expr {$count - $first}]]]
-}
-
-proc group_centre {loads} {
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    set x [expr {$x + [lindex $load 1]}]
-    set y [expr {$y + [lindex $load 2]}]
-  }
-  return [list [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
 }
 
 proc move_loads {loads net} {

@@ -27,6 +27,9 @@ puts "Global placement done at [expr {[clock seconds] - $start}] s"
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Build the scan enable's fan-out tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -52,3 +52,7 @@ set slice_rows 32
 set scan_chains 8
 set scan_clocks {clk clk clk clk clk clk clk hclk}
 set async_ports {rst_n hresetn}
+set scan_enable_leaf_fanout 24
+set scan_enable_fanout 12
+set scan_enable_leaf_cell BUFx4f_ASAP7_75t_L
+set scan_enable_branch_cell BUFx12f_ASAP7_75t_L

@@ -71,6 +71,14 @@ def weak_tap(db, block):
     print("plant: clk_tap_6_0_buffer is now INVx1_ASAP7_75t_L")
 
 
+def slow_twig(db, block):
+    # Swap one twig inverter, which drives a group of branch buffers, for a small inverter
+    inst = block.findInst("clk_tap_6_0_twig_0_buffer")
+    if inst is None or not inst.swapMaster(master(db, "INVx2_ASAP7_75t_L")):
+        raise SystemExit("plant: cannot weaken clk_tap_6_0_twig_0_buffer")
+    print("plant: clk_tap_6_0_twig_0_buffer is now INVx2_ASAP7_75t_L")
+
+
 def scan_cut():
     # Tie the scan input of the first scan flop in the netlist low
     with open(NETLIST) as file:
@@ -84,14 +92,51 @@ def scan_cut():
     print(f"plant: scan input of {match.group(1)} tied low in {NETLIST}")
 
 
+def tx_valid_reset():
+    # Tie the reset input of the gate that feeds the tx_valid register to its inactive level
+    with open(NETLIST) as file:
+        text = file.read()
+    cells = list(re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S))
+    drivers = {}
+    for cell in cells:
+        for pin in re.finditer(r"\.(Y|QN)\(([^()]*)\)", cell.group(3)):
+            drivers[pin.group(2).strip()] = cell
+    flop = next((cell for cell in cells if cell.group(2).startswith("\\u_retire/tx_valid_q")), None)
+    if flop is None:
+        raise SystemExit(f"plant: no tx_valid register in {NETLIST}")
+    data = re.search(r"\.D\(([^()]*)\)", flop.group(3)).group(1).strip()
+    gate = drivers.get(data)
+    if gate is None:
+        raise SystemExit(f"plant: nothing drives the D input of {flop.group(2)}")
+
+    # Find the input that the core reset reaches through buffers only
+    for pin in re.finditer(r"\.(\w+)\(([^()]*)\)", gate.group(3)):
+        net = pin.group(2).strip()
+        while net in drivers and drivers[net].group(1).startswith("BUF"):
+            net = re.search(r"\.A\(([^()]*)\)", drivers[net].group(3)).group(1).strip()
+        if net == "core_reset":
+            break
+    else:
+        raise SystemExit(f"plant: core_reset does not reach {gate.group(2)}")
+
+    # Write the netlist with that input tied low
+    start = gate.start(3) + pin.start()
+    text = text[:start] + f".{pin.group(1)}(1'b0)" + text[gate.start(3) + pin.end():]
+    with open(NETLIST, "w") as file:
+        file.write(text)
+    print(f"plant: reset input {pin.group(1)} of {gate.group(2)} ({gate.group(1)}), which drives D of "
+          f"{flop.group(2)}, tied low in {NETLIST}")
+
+
 def main():
     kind = sys.argv[1] if len(sys.argv) > 1 else ""
-    faults = {"unloaded": unloaded, "slice": slice_moved, "slvt": slvt, "weak_tap": weak_tap}
-    if kind == "scan_cut":
-        scan_cut()
+    faults = {"unloaded": unloaded, "slice": slice_moved, "slvt": slvt, "weak_tap": weak_tap, "slow_twig": slow_twig}
+    netlist_faults = {"scan_cut": scan_cut, "tx_valid_reset": tx_valid_reset}
+    if kind in netlist_faults:
+        netlist_faults[kind]()
         return
     if kind not in faults:
-        raise SystemExit(f"plant: unknown fault '{kind}', one of scan_cut {' '.join(faults)}")
+        raise SystemExit(f"plant: unknown fault '{kind}', one of {' '.join(netlist_faults)} {' '.join(faults)}")
     db, block = load()
     faults[kind](db, block)
     odb.write_db(db, DATABASE)
@@ -99,7 +144,7 @@ def main():
 
 
 if __name__ == "__main__":
-    if len(sys.argv) > 1 and sys.argv[1] != "scan_cut":
+    if len(sys.argv) > 1 and sys.argv[1] not in ("scan_cut", "tx_valid_reset"):
         try:
             import odb
         except ImportError:
