@@ -36,6 +36,7 @@ read_constraints
 foreach corner {ss ff} { read_spef -corner $corner $db_dir/5_route.spef }
 report_worst_slack -max
 report_worst_slack -min
+report_port_hold extracted
 
 # Repair hold on the extracted wires
 set_dont_use {*_ASAP7_75t_SL}
@@ -43,11 +44,11 @@ repair_timing -hold -hold_margin 15 -setup_margin 0
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, capacitance and fanout with a margin
-# Placement estimates stand in for the routed wires here, so the margins cover the difference
-# that sign-off's extraction showed (3 clock gate enables 2% over their 320 ps slew limit).
-estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 15
+# Repair slew, capacitance and fanout on the extracted wires, with a margin
+# Placement estimates missed a 94-load net whose extracted slew was 334 ps at FF, over the
+# 320 ps limit, so the repair reads the parasitics of the routed wires. Only the new hold
+# buffers' nets are estimated.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Find the new and resized cells
 set changed {}
@@ -84,6 +85,18 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+
+# Drop the wires of the trunk and H-tree too, so that they are routed with the changed nets
+# The router kept new nets 0.024 um from existing wide trunk wires on M5, where the LEF asks
+# 0.072 um, while it spaces a wide net that it routes itself as its rule says.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts "ECO wires dropped on $rerouted nets"

@@ -8,12 +8,15 @@ set_thread_count 4
 read_db $db_dir/4_cts.odb
 read_timing
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_constraints
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate M2 to M7 with this design's own extraction
+# The platform's figures read M2 55% too resistive, so global-route timing was pessimistic on
+# long data wires and optimistic for hold on the same paths.
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Reserve part of each layer for the detailed router
 # M2 loses more, because its rails and the cell pins beneath it already crowd it.
@@ -26,6 +29,13 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 puts "Global route done at [expr {[clock seconds] - $start}] s"
 
+# Read the constraints once the global routes give the tree its wires
+# The port budgets count from the register nearest the mean clock arrival, and without
+# parasitics that choice is made on a tree with no wires.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints
+
 # Repair slew, capacitance and fanout on the global routes
 estimate_parasitics -global_routing
 repair_design
@@ -34,9 +44,10 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup and hold on the global routes
-# Hold keeps 10 ps, because detailed routing took most of a 5 ps margin at the fast corner.
+# Both margins are the ECO's 15 ps. The estimate still reads the clock trunk and H-tree, whose
+# wide wires it does not model, about 15 ps a stage fast at the fast corner.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_utilization 70
+repair_timing -setup -hold -setup_margin 15 -hold_margin 15 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -46,11 +57,12 @@ puts "Repair on global routes done at [expr {[clock seconds] - $start}] s"
 # Route the repaired design globally again, which stops on overflow before detailed routing
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 
-# Report timing on the global routes
+# Report timing on the global routes, and the worst hold from the scan ports
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_port_hold global_route
 report_wire_length -summary -global_route
 
 # Check antennas on the global routes
