@@ -5,40 +5,93 @@ SHELL        := /bin/bash
 THREADS      ?= 8
 BUILD        := build/cre
 DB           := $(BUILD)/db
+KEYS         := $(BUILD)/keys
 RTL          := $(sort $(wildcard rtl/*.sv))
 OPENROAD     := openroad -no_init -threads $(THREADS) -exit
 PYTHON_EXE   ?= python3
+SYNTH        := bash flow/synth/run.sh
 SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
-COMMON_PD    := flow/scripts/common.tcl flow/scripts/settings.tcl flow/scripts/regions.tcl
 export THREADS BUILD DB
 
-.PHONY: all synth floorplan place cts route eco final gds check-floorplan early own-checks views check-clocks signoff model bench unit-tests ci clean
+.PHONY: all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
+
+# Remove a stage's output when its recipe fails, so that a half-written database never
+# counts as built
+.DELETE_ON_ERROR:
 
 all: gds
+
+# Stage inputs
+SCRIPTS      := flow/scripts
+FUNC_SDC     := constraints/cre_func.sdc
+SHIFT_SDC    := constraints/cre_shift.sdc
+COMMON_TCL   := $(SCRIPTS)/common.tcl $(SCRIPTS)/settings.tcl
+COMMON_PD    := $(COMMON_TCL) $(SCRIPTS)/regions.tcl
+
+SYNTH_INPUTS     := $(RTL) $(FUNC_SDC) $(wildcard flow/synth/*)
+FLOORPLAN_INPUTS := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl
+PLACE_INPUTS     := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/place.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/scan_stitch.tcl \
+                    $(wildcard $(SCRIPTS)/scan_enable_tree.tcl)
+CTS_INPUTS       := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/cts.tcl $(wildcard $(SCRIPTS)/cts_*.tcl)
+ROUTE_INPUTS     := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/route.tcl $(SCRIPTS)/layer_rc.tcl
+EXTRACT_INPUTS   := $(COMMON_TCL) $(SCRIPTS)/extract.tcl
+ECO_INPUTS       := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/eco.tcl
+FINAL_INPUTS     := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/final.tcl
+GDS_INPUTS       := $(SCRIPTS)/gds.py
+VIEWS_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_PD) $(SCRIPTS)/views.tcl $(wildcard $(SCRIPTS)/views_*.tcl)
+PATHS_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_TCL) $(SCRIPTS)/paths.tcl
+
+# Stage keys
+# A stage runs when its key is newer than its output. The key lists the checksums of the
+# stage's inputs and of the key before it, and it is rewritten only when that list changes,
+# so new file dates alone run nothing. Each output depends on the stage before it only for
+# order, since the upstream key already carries any change there.
+STAGE_KEYS   := $(addprefix $(KEYS)/,synth floorplan place cts route extract eco final gds views paths)
+
+$(KEYS)/synth:     $(SYNTH_INPUTS)
+$(KEYS)/floorplan: $(KEYS)/synth $(FLOORPLAN_INPUTS)
+$(KEYS)/place:     $(KEYS)/floorplan $(PLACE_INPUTS)
+$(KEYS)/cts:       $(KEYS)/place $(CTS_INPUTS)
+$(KEYS)/route:     $(KEYS)/cts $(ROUTE_INPUTS)
+$(KEYS)/extract:   $(KEYS)/route $(EXTRACT_INPUTS)
+$(KEYS)/eco:       $(KEYS)/route $(KEYS)/extract $(ECO_INPUTS)
+$(KEYS)/final:     $(KEYS)/eco $(FINAL_INPUTS)
+$(KEYS)/gds:       $(KEYS)/final $(GDS_INPUTS)
+$(KEYS)/views:     $(KEYS)/final $(VIEWS_INPUTS)
+$(KEYS)/paths:     $(KEYS)/views $(PATHS_INPUTS)
+
+# Write a key only when its content changes
+# The + runs this under make -n as well, so that a dry run lists exactly the stages that a
+# real run would start. A dry run therefore writes the keys.
+$(STAGE_KEYS): FORCE
+	+@mkdir -p $(@D) && sha256sum $(sort $(filter-out FORCE,$^)) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "keys: $(@F) written"; fi
+
+FORCE:
 
 # Synthesis (OpenROAD-flow-scripts)
 synth: $(BUILD)/synth/cre_top.v
 
-$(BUILD)/synth/cre_top.v: $(RTL) constraints/cre_func.sdc $(wildcard flow/synth/*)
-	bash flow/synth/run.sh
+$(BUILD)/synth/cre_top.v: $(KEYS)/synth
+	$(SYNTH)
 
 # Floorplan, macros, pins, taps, power grid and scan swap
 floorplan: $(DB)/2_floorplan.odb
 
-$(DB)/2_floorplan.odb: $(BUILD)/synth/cre_top.v constraints/cre_func.sdc $(COMMON_PD) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+$(DB)/2_floorplan.odb: $(KEYS)/floorplan | $(BUILD)/synth/cre_top.v
 	mkdir -p $(DB) $(BUILD)/logs
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
 # Slice columns, global placement and scan stitching
 place: $(DB)/3_place.odb
 
-$(DB)/3_place.odb: $(DB)/2_floorplan.odb $(COMMON_PD) flow/scripts/place.tcl flow/scripts/slices.tcl flow/scripts/scan_stitch.tcl
+$(DB)/3_place.odb: $(KEYS)/place | $(DB)/2_floorplan.odb
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
 # Clock tree and timing repair
 cts: $(DB)/4_cts.odb
 
-$(DB)/4_cts.odb: $(DB)/3_place.odb $(COMMON_PD) flow/scripts/cts.tcl $(wildcard flow/scripts/cts_*.tcl)
+$(DB)/4_cts.odb: $(KEYS)/cts | $(DB)/3_place.odb
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
 # Clock insertion, skew and slew on the clock tree database
@@ -48,47 +101,58 @@ check-clocks: $(DB)/4_cts.odb
 # Global and detailed routing
 route: $(DB)/5_route.odb
 
-$(DB)/5_route.odb: $(DB)/4_cts.odb $(COMMON_PD) flow/scripts/route.tcl
+$(DB)/5_route.odb: $(KEYS)/route | $(DB)/4_cts.odb
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
 # Parasitics of the routed database
-$(DB)/5_route.spef: $(DB)/5_route.odb flow/scripts/common.tcl flow/scripts/extract.tcl
+$(DB)/5_route.spef: $(KEYS)/extract | $(DB)/5_route.odb
 	$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(BUILD)/logs/5_extract.log
 
 # ECO on the routed database
 eco: $(DB)/6_eco.odb
 
-$(DB)/6_eco.odb: $(DB)/5_route.odb $(DB)/5_route.spef $(COMMON_PD) flow/scripts/eco.tcl
+$(DB)/6_eco.odb: $(KEYS)/eco | $(DB)/5_route.odb $(DB)/5_route.spef
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
 
 # Fill, final database, netlist and DEF
 final: $(BUILD)/final/cre_top.odb
 
-$(BUILD)/final/cre_top.odb: $(DB)/6_eco.odb $(COMMON_PD) flow/scripts/final.tcl
+$(BUILD)/final/cre_top.odb: $(KEYS)/final | $(DB)/6_eco.odb
 	mkdir -p $(BUILD)/final
 	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log
 
 # GDS
 gds: $(BUILD)/final/cre_top.gds
 
-$(BUILD)/final/cre_top.gds: $(BUILD)/final/cre_top.odb flow/scripts/gds.py
+$(BUILD)/final/cre_top.gds: $(KEYS)/gds | $(BUILD)/final/cre_top.odb
 	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/8_gds.log
 
 # Hand-off views: abstract, timing models and parasitics at SS and FF, netlist, constraints
 views: $(BUILD)/views/cre_top.lef
 
-$(BUILD)/views/cre_top.lef: $(BUILD)/final/cre_top.odb constraints/cre_func.sdc $(COMMON_PD) flow/scripts/views.tcl
+$(BUILD)/views/cre_top.lef: $(KEYS)/views | $(BUILD)/final/cre_top.odb
 	mkdir -p $(BUILD)/views $(BUILD)/logs
 	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ss.log
+	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(BUILD)/logs/8_views_compare_ss.log
 	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ff.log
+	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(BUILD)/logs/8_views_compare_ff.log
 	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
+
+# Worst paths by group from the views' extracted parasitics, each mode and corner in its own session
+PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/reports/paths_$(mode)_$(corner).rpt))
+
+paths: $(PATHS)
+
+$(BUILD)/reports/paths_%.rpt: $(KEYS)/paths | $(BUILD)/views/cre_top.lef
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/scripts/paths.tcl 2>&1 | tee $(BUILD)/logs/9_paths_$*.log
 
 # The project's own sign-off scripts, each run even when an earlier one fails
 own-checks: $(BUILD)/final/cre_top.gds
 	bash scripts/own_checks.sh
 
 # Whole sign-off from a clean build: the signoff command, then the own scripts
-signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef
+signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS)
 	status=0; \
 	$(SIGNOFF) --record --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	bash scripts/own_checks.sh || status=1; \
@@ -111,6 +175,7 @@ unit-tests:
 	python3 -m pytest -q tests/test_model.py
 	bash tests/lanes/run.sh
 	bash tests/fabric/run.sh
+	bash tests/write_ports/run.sh
 
 # Testbench and mutants under sign-off
 bench:
@@ -118,6 +183,12 @@ bench:
 
 # Continuous integration
 ci: unit-tests bench place check-floorplan early
+
+# Adopt a build folder that has outputs but no keys, such as a restored one, without running
+# a stage: write every key and date it back to 1970, so that every output present counts as
+# current. Nothing checks that those outputs were built from this checkout's inputs.
+keys: $(STAGE_KEYS)
+	touch -d @0 $^
 
 clean:
 	rm -rf $(BUILD)
