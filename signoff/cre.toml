@@ -175,8 +175,8 @@ says = "xcheck_netlist: FAIL"
 needs = ["$build/final/cre_top.v"]
 
 [[fault]]
-name = "slow_clock_twig"
-build = "BUILD=$build python3 tests/faults/plant.py slow_twig"
+name = "slow_clock_tap"
+build = "BUILD=$build python3 tests/faults/plant.py slow_tap"
 command = "BUILD=$build python3 scripts/check_clocks.py $build/final/cre_top.odb"
 says = "clock-path slew"
 needs = ["$build/final/cre_top.odb"]

@@ -44,11 +44,85 @@ repair_timing -hold -hold_margin 15 -setup_margin 0
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, capacitance and fanout on the extracted wires, with a margin
-# Placement estimates missed a 94-load net whose extracted slew was 334 ps at FF, over the
-# 320 ps limit, so the repair reads the parasitics of the routed wires. Only the new hold
-# buffers' nets are estimated.
-repair_design -slew_margin 10 -cap_margin 10
+# Upsize the drivers of pins whose extracted slew comes within 10% of the library's 320 ps
+# Global-route estimates missed a 94-load net whose extracted slew was 334 ps at FF, and
+# repair_design here can only estimate from placement or global routes, so the drivers are
+# found on the extracted wires and resized in place. A buffer with no larger cell gets its
+# loads split between two new buffers.
+proc larger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)([a-z]*)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive suffix flavour]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${base}x(\[0-9\]+)(\[a-z\]*)_${flavour}\$" [$other getName] -> size]} continue
+      if {$size > $drive && ($best eq "NULL" || $size < $best_drive)} {
+        set best $other
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+# Split the loads of a driver that has no larger cell between two new buffers
+proc split_driver {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[centre [$iterm getInst]]] }
+  }
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set index 0
+  foreach group [split_loads $loads [expr {([llength $loads] + 1) / 2}]] {
+    set name "[$inst getName]_split_$index"
+    set output [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    lassign [group_centre $group] x y
+    $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    incr index
+  }
+  puts "  [$inst getName]: [llength $loads] loads split between $index BUFx16f buffers"
+}
+
+set_max_transition 288 [current_design]
+for {set round 1} {1} {incr round} {
+  tee -quiet -variable text { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set slash [string last / $pin]
+    set load [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$load eq "NULL"} { error "no instance for the slew violator $pin" }
+    set driver [[[$load findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+  }
+  puts "Slew round $round: [dict size $drivers] drivers within 10% of the limit"
+  if {![dict size $drivers]} break
+  if {$round > 6} { error "slew violators remain after six rounds of upsizing" }
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set larger [larger_cell [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      puts "  $name: $master to [$larger getName]"
+    } elseif {[string match BUF* $master]} {
+      split_driver $inst
+    } else {
+      error "no larger cell for $name ($master)"
+    }
+  }
+}
 
 # Find the new and resized cells
 set changed {}

@@ -71,12 +71,12 @@ def weak_tap(db, block):
     print("plant: clk_tap_6_0_buffer is now INVx1_ASAP7_75t_L")
 
 
-def slow_twig(db, block):
-    # Swap one twig inverter, which drives a group of branch buffers, for a small inverter
-    inst = block.findInst("clk_tap_6_0_twig_0_buffer")
+def slow_tap(db, block):
+    # Swap the tap inverter of tap 3, which drives its twig inverters, for a small inverter
+    inst = block.findInst("clk_tap_3_0_buffer")
     if inst is None or not inst.swapMaster(master(db, "INVx2_ASAP7_75t_L")):
-        raise SystemExit("plant: cannot weaken clk_tap_6_0_twig_0_buffer")
-    print("plant: clk_tap_6_0_twig_0_buffer is now INVx2_ASAP7_75t_L")
+        raise SystemExit("plant: cannot weaken clk_tap_3_0_buffer")
+    print("plant: clk_tap_3_0_buffer is now INVx2_ASAP7_75t_L")
 
 
 def scan_cut():
@@ -130,7 +130,7 @@ def tx_valid_reset():
 
 def main():
     kind = sys.argv[1] if len(sys.argv) > 1 else ""
-    faults = {"unloaded": unloaded, "slice": slice_moved, "slvt": slvt, "weak_tap": weak_tap, "slow_twig": slow_twig}
+    faults = {"unloaded": unloaded, "slice": slice_moved, "slvt": slvt, "weak_tap": weak_tap, "slow_tap": slow_tap}
     netlist_faults = {"scan_cut": scan_cut, "tx_valid_reset": tx_valid_reset}
     if kind in netlist_faults:
         netlist_faults[kind]()
