@@ -187,3 +187,11 @@ patch = "tests/faults/wen_stuck_bank0_macro0.patch"
 command = "bash tests/write_ports/run.sh"
 says = "write_ports: FAIL"
 
+# Hand-off views, committed with the release and rebuilt by make views
+[[rebuilt]]
+committed = "views/cre_top.lef"
+built = "$build/views/cre_top.lef"
+
+[[rebuilt]]
+committed = "views/cre_top_*.lib"
+built = "$build/views/cre_top_*.lib"
