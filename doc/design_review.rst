@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure).
 
 Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Model checks are the two Murphi models of the Cantaloupe-CRE protocol models document, run by ``make model``.
 
@@ -104,3 +104,38 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - serious
      - Pending one-shot bits move into the word when it loads and leave the pending field on that edge. Later writes stay pending for the next word.
      - ``registers`` (two clears back to back)
+   * - C1
+     - The functional mode held ``scan_en`` at 0 and the shift mode at 1 by case analysis, so no path from the ``scan_en`` port to a scan flop or a clock gate's test enable was timed at sign-off. A late enable at the shift-to-capture edge would go unseen.
+     - serious
+     - The shift mode times ``scan_en`` against both chain clocks with 2000 of the 5000 ps outside the block, setup and hold. The flow builds its fan-out tree and times it with the same 3000 ps inside the block.
+     - sign-off slack in shift at SS and FF; worst ``scan_en`` paths in the record (``make paths``)
+   * - C2
+     - Neither mode set a clock-path slew limit, so the tree's inner pins were held only to the library's limits, and the own clock report read clock-pin slew at TT alone.
+     - serious
+     - Both modes set ``set_max_transition -clock_path`` to 75 ps. The trunk was cut into shorter segments and each tap got its own H-tree inverter, and the clock report holds every pin of both trees to the limit at every corner and mode.
+     - own clock report (``scripts/check_clocks.py``) and its planted fault ``slow_clock_tap``; sign-off's electrical check
+   * - C3
+     - Bank 0 macro 0's write enable stuck at 1 survived the mutants, because the macro rewrites a word with the data that it holds.
+     - minor
+     - None in the design. The sign-off bench may not reach inside the design, so an own test checks every macro write against the writes that the accepted beats owe.
+     - ``tests/write_ports/run.sh`` and its planted fault ``window_write_enable_stuck``; the mutant stays a survivor of the sign-off run
+   * - C4
+     - The four-state reset check ran on the RTL only, so a reset lost in synthesis, scan insertion or the ECO would not show.
+     - minor
+     - The same check runs on the final netlist with the kit's cell models.
+     - ``scripts/xcheck_netlist.sh`` and its planted fault ``tx_valid_reset_tied_off``
+   * - C5
+     - The global-route hold estimate read the scan input ports about 20 ps better than extraction, and the cause was not traced.
+     - minor
+     - Traced stage by stage to the clock trunk and H-tree, whose wide wires the estimate does not model, and to the platform's layer resistance on M2 to M4. The routing stage now estimates with layer RC fitted to this design's extraction, chooses the port budgets' reference register after the wires exist, and repairs hold with the ECO's margin.
+     - hold at FF by port group at global route and after extraction (route and ECO logs)
+   * - C6
+     - Stages followed file dates, so a checkout laid anew over a restored build folder reran every stage.
+     - minor
+     - Each stage is keyed on the checksums of its inputs and of the stage before it.
+     - stub runs of the Makefile (run record Closure)
+   * - C7
+     - The records showed no worst paths.
+     - minor
+     - ``make paths`` reports the worst setup at SS and hold at FF of each group in both modes from the views' extracted parasitics.
+     - build/cre/reports/paths_*.rpt, excerpts in the record

@@ -3,35 +3,60 @@ Cantaloupe-CRE integration
 
 Cantaloupe-CRE is handed to the chip as one hard block, ``cre_top``, in ASAP7. A die carries 32 instances, one for each 64-element slice of the hidden dimension. Each instance takes rows from the all-to-all receive link on its west edge, sends sums to the adjacent vector unit on its east edge, and is configured over AHB-Lite from the fabric on its north edge. Its core clock ``clk`` (900 MHz) enters at the southwest corner, where the chip's clock spine ends, and its fabric clock ``hclk`` (500 MHz, asynchronous to ``clk``) on the north edge. The ports and registers are defined in the Cantaloupe-CRE interface, and the design behind them in the Cantaloupe-CRE specification.
 
+Figures in this document come from the release 1.0 run (clean sign-off of commit 949b5bd, run record Release 1.0), unless a figure names another run. That run ended SIGNOFF PASS, with all 31 checks that apply to the block passed. A later build can differ in its last digits, so take the figures of the build that you integrate from its own reports.
+
 Views
 -----
 
-``make views`` builds the abstract, timing models, parasitics, netlist and constraints from the final database, and ``make gds`` builds the layout. Both run the earlier stages first when they are out of date.
+``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from the final database, and checks the timing models against flat timing. ``make gds`` builds the layout. Both run the earlier stages first when they are out of date. The abstract and the SS and FF timing models are also committed under views/ in the repository, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the ones that ``make views`` writes and fails when they differ, and in the release 1.0 run the three were equal.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under build/cre
+     - File
+     - Built by
      - Content
    * - Layout
-     - final/cre_top.gds
+     - build/cre/final/cre_top.gds
+     - ``make gds``
      - the routed block with the kit's cell layouts
    * - Abstract
-     - views/cre_top.lef
+     - build/cre/views/cre_top.lef, views/cre_top.lef
+     - ``make views``
      - outline, every port's pin shapes, supply pins, obstructions
    * - Timing models
-     - views/cre_top_ss.lib, views/cre_top_ff.lib
+     - build/cre/views/cre_top_ss.lib and cre_top_ff.lib, views/cre_top_ss.lib and cre_top_ff.lib
+     - ``make views``
      - boundary arcs and clock insertion delay at SS (0.63 V, 100 C) and FF
    * - Parasitics
-     - views/cre_top_ss.spef, views/cre_top_ff.spef
+     - build/cre/views/cre_top_ss.spef and cre_top_ff.spef
+     - ``make views``
      - the routed nets of the block
    * - Netlist
-     - views/cre_top.v
+     - build/cre/views/cre_top.v
+     - ``make views``
      - the routed netlist without tap, fill and decap cells
-   * - Constraints
-     - views/cre_top.sdc
-     - a copy of the functional constraints (constraints/cre_func.sdc)
+   * - Functional constraints
+     - build/cre/views/cre_top_func.sdc
+     - ``make views``
+     - a copy of constraints/cre_func.sdc
+   * - Shift constraints
+     - build/cre/views/cre_top_shift.sdc
+     - ``make views``
+     - a copy of constraints/cre_shift.sdc, scan shift at 200 MHz
+   * - Model check
+     - build/cre/views/compare_ss.rpt and compare_ff.rpt
+     - ``make views``
+     - the models' arcs beside flat timing of the same database
+
+Load the views as follows:
+
+* To place the block, read the kit's technology LEF and then cre_top.lef. The abstract obstructs M1 to M9 over the whole block, so reach each pin on its layer from outside the block.
+* To time the chip with the block as a cell, read cre_top_ss.lib or cre_top_ff.lib beside the kit's libraries of the same corner.
+* To time the paths across the block's edge flat, read cre_top.v with the kit's libraries and the macro's Liberty, and read the SPEF of the corner with ``read_spef -path`` for each instance.
+* To time the block alone, read its constraints on the routed netlist with ``::clock_tree_built`` set to 1, so that the clocks are propagated. Both files source the sign-off tool's sdc.tcl (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which picks the register nearest the mean clock arrival as the reference pin of each port delay.
+* To stream out the chip, merge cre_top.gds. The kit ships no layout for the window macros, so they are empty cells in the GDS.
 
 Each timing model and each SPEF is written in an OpenROAD session of its own, with only that corner's libraries loaded. With both corners in one session, the fast model would get the slow corner's clock-to-output times. A last session writes the abstract, netlist and constraints and then checks the views against the database. It stops the build unless the following hold:
 
@@ -40,12 +65,45 @@ Each timing model and each SPEF is written in an OpenROAD session of its own, wi
 * The SPEF holds all routed nets, and each driver with a load is annotated.
 * The netlist holds no tap, fill or decap cell.
 
-The logs are build/cre/logs/8_views_ss.log, 8_views_ff.log and 8_views.log. The corner logs also report the clock latency, skew and worst slack that each model rests on.
+The logs are build/cre/logs/8_views_ss.log, 8_views_ff.log, 8_views_compare_ss.log, 8_views_compare_ff.log and 8_views.log. The corner logs also report the clock latency, skew and worst slack that each model rests on.
 
-Outline and pins
-----------------
+Note the following when you time the chip with the models:
 
-The outline is the abstract's ``SIZE``. The build of the second clean sign-off run is 96.660 um wide and 161.460 um high, with the core 2.16 um inside the die on all sides. The signal pins are 0.5 um deep from the block edge.
+* The arcs carry neither the on-chip variation derate nor the clock uncertainty of the block's constraints. The chip's derate covers the block's clock-to-output arcs, but not its setup and hold constraints. For sign-off of the paths across the block's edge, time the chip flat.
+* The models are written without a driving cell on the clock ports. OpenSTA otherwise counts the port's driver into each arc (about 25 ps on ``clk``), although the chip's tree already provides that stage.
+* ``scan_en`` keeps its arcs, although the functional constraints hold it low, so that the same models serve for timing shift. Its setup constraint is long, because it reaches all scan flops and clock gates.
+* ``rst_n`` and ``hresetn`` have setup arcs only.
+* The inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:24]``, ``rx_hdr_data[31:28]``) have no arcs, and neither has ``ahb_hresp``, which is tied to OKAY.
+* Each output has one clock-to-output arc, from the slow path through the block, which serves as both its maximum and its minimum. The minimum is therefore far later than the fastest path, so hold at the chip's inputs that the block drives is optimistic.
+* ``VDD`` and ``VSS`` appear as plain input pins without arcs. Leave them unconnected in the netlist.
+* ASAP7 has one set of extraction rules, so the SS and FF SPEF files carry the same parasitics. The SPEF uses a name map, and a driver whose net has no load has no wire and is not annotated.
+
+The model check times a sample of ports flat on the final database with the SPEF of the corner and the block's constraints, and sets the arcs of the model beside it. In the release 1.0 run the models give the following against flat timing. Each figure is the model's value less the flat one, and every figure in the table makes the model optimistic.
+
+.. list-table:: Timing models against flat timing, release 1.0 run
+   :header-rows: 1
+
+   * - Arcs
+     - SS (ps)
+     - FF (ps)
+   * - input setup and hold
+     - -7.7 to -27.7
+     - -5.3 to -16.8
+   * - output clock to output, maximum
+     - -14.7 to -31.9
+     - -8.9 to -19.9
+   * - output clock to output, minimum
+     - +28.5 to +303.6
+     - +17.1 to +171.2
+
+Without the derates flat timing matches the models within 1.2 ps on every arc except the output minimum, so the differences in the first two rows come from the block's 5% on-chip variation derate. The largest output minimum difference is on ``ahb_hrdata``, whose fastest path is less than half its slowest. The reports are build/cre/views/compare_ss.rpt and compare_ff.rpt.
+
+No transistor-level netlist for the chip's LVS is among the views.
+
+Pins
+----
+
+The outline is the abstract's ``SIZE``, 96.66 um wide and 161.46 um high, with the core 2.16 um inside the die on every side. Signal pins are 0.5 um deep from the block edge. Positions are measured from the die's southwest corner, along the edge that holds the pin.
 
 .. list-table::
    :header-rows: 1
@@ -53,124 +111,308 @@ The outline is the abstract's ``SIZE``. The build of the second clean sign-off r
    * - Ports
      - Edge
      - Layer
-     - Position
+     - Position (um)
    * - ``rx_data[127:0]``
      - west
      - M6
-     - four bands of 32 bits, one bit per 0.27 um row. Band m holds bits 32m to 32m+31, starting 2.304 + 34.56m um from the south edge, level with the read data pins of window macro m.
+     - four bands of 32 pins, one for each 0.27 um row. Band m holds bits 32m to 32m+31 from 2.30 + 34.56m upwards, level with the read data pins of window macro m, 2.30 to 114.34 in all.
+   * - ``rx_data_valid``, ``rx_data_ready``, ``rx_hdr_valid``, ``rx_hdr_ready``, ``rx_hdr_data[47:0]``
+     - west
+     - M4
+     - spread over the north strip, 143.7 to 158.2
    * - ``tx_data[127:0]``
      - east
      - M6
      - the same rows as ``rx_data``
-   * - ``rx_hdr_valid``, ``rx_hdr_ready``, ``rx_hdr_data[47:0]``, ``rx_data_valid``, ``rx_data_ready``
-     - west
-     - M4
-     - spread over the north strip, 143.4 to 158.2 um from the south edge
    * - ``tx_valid``, ``tx_ready``
      - east
      - M4
-     - the middle of the north strip, about 150.3 um from the south edge
-   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - the middle of the north strip, 150.4 and 151.5
+   * - ``ahb_*`` (82 pins)
      - north
      - M5
-     - spread along the edge, 3.7 to 93.0 um from the west edge
+     - spread from 3.7 to 90.8
+   * - ``hclk``, ``hresetn``
+     - north
+     - M5
+     - 91.9 and 92.9
    * - ``clk``
      - south
      - M7
-     - 3.136 to 3.168 um from the west edge, at the southwest corner
-   * - ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 3.14 to 3.17, at the southwest corner
+   * - ``rst_n``, ``scan_en``
      - south
      - M5
-     - spread over the lane channel, 19.3 to 77.4 um from the west edge
+     - 19.3 and 22.7
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - 26.1 to 50.0
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - 53.4 to 77.4
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - five straps of each net, see below
 
-The ``rx_data`` and ``tx_data`` pins stand in front of the macro columns and reach the lane channel on M6, the only horizontal layer that is free over the macros. The abstract obstructs the layers M1 to M9 over the whole block, so reach each pin on its layer from outside the block.
+The ``rx_data`` and ``tx_data`` pins stand in front of the macro columns and reach the lane channel on M6, the only horizontal layer that is free over the macros. The south pins lie in front of the lane channel.
 
-Supply
-------
-
-``VDD`` and ``VSS`` are pins on M9, five straps each, 1.6 um wide and on a 21.6 um pitch, running north and south from 2.151 um to about 159.3 um. The ``VSS`` straps stand at 3.36 um from the west edge and every 21.6 um after it, and each ``VDD`` strap stands 3.2 um east of its ``VSS`` strap. Join them from horizontal straps on the Pad layer through V9 cuts, as often along their length as your grid allows.
-
-The block takes the whole static drop budget of 3% of the supply on each rail, measured from its M9 pins to the cells, with 2 mW for each window macro as an estimate (Cantaloupe-CRE specification, Power grid). The drop in the chip's grid up to those pins adds to it, so the chip's budget for its own grid is what remains of its total after the block's 3%.
+``VDD`` and ``VSS`` are pins on M9, five straps each, 1.6 um wide and on a 21.6 um pitch, running north and south from 2.151 um to 159.309 um. The ``VSS`` straps stand at 3.36 um from the west edge and every 21.6 um after it, and each ``VDD`` strap stands 3.2 um east of its ``VSS`` strap. Join them from horizontal straps on the Pad layer through V9 cuts, as often along their length as your grid allows.
 
 Clocks
 ------
 
-``clk`` enters on M7 at the southwest corner. Inside the block a trunk runs to the centre and splits into a balanced H-tree, whose taps feed the leaf trees (Cantaloupe-CRE specification, Clock). The specification limits insertion delay to 350 ps and skew to 80 ps at SS, and estimates insertion at 300 to 340 ps. The timing models carry the built tree's insertion delay as the minimum and maximum clock tree path of ``clk`` and ``hclk``. Balance the chip's tree to the block's ``clk`` pin with those values, so that the block's registers are clocked with the registers of the link layer and the vector unit. ``hclk`` reaches only the register file and the crossings in the north strip, so its tree is short.
+Inside the block a trunk on M7 runs from the ``clk`` pin to the centre and splits into a balanced H-tree, whose taps feed the leaf trees (Cantaloupe-CRE specification, Clock tree). ``hclk`` reaches only the register file and the crossings in the north strip, so its tree is short. The clock report of the release 1.0 run gives the following insertion delays from the pin. Sign-off measures the same mean arrivals and counts the port budgets from them.
 
-The models are written without a driving cell on the clock ports. OpenSTA otherwise counts the port's driver into each arc (about 25 ps on ``clk``), although the chip's tree already provides that stage.
-
-Port budgets
-------------
-
-These are the specification's budgets (Cantaloupe-CRE specification, Timing budgets), as the functional constraints set them. A delay is the time spent outside the block, counted from the mean clock arrival at the block's registers. Registers on port paths must stay within 56 ps (5% of the core period) of that mean at both corners. The inputs are driven by ``BUFx4_ASAP7_75t_L``, and the outputs drive 4 fF.
-
-.. list-table::
+.. list-table:: Clock insertion, release 1.0 run
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input delay, max
-     - Output delay, max
-   * - ``rx_*``
-     - ``clk``, 1111 ps
-     - 600 ps
-     - 600 ps
-   * - ``tx_*``
-     - ``clk``, 1111 ps
-     - 450 ps
-     - 450 ps
-   * - ``ahb_*``
-     - ``hclk``, 2000 ps
-     - 1000 ps
-     - 1000 ps
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - ``clk``, 5000 ps in shift
-     - 2000 ps
-     - 2000 ps
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``hclk``, 5000 ps in shift
-     - 2000 ps
-     - 2000 ps
+   * - Clock
+     - Corner
+     - Latest sink (ps)
+     - Mean arrival (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 316.1
+     - 264.8
+     - 31.9
+   * - ``clk``
+     - FF
+     - 227.6
+     - 187.2
+     - 25.7
+   * - ``hclk``
+     - SS
+     - 122.3
+     - 100.8
+     - 20.3
+   * - ``hclk``
+     - FF
+     - 75.7
+     - 62.7
+     - 12.5
 
-The minimum delay is 0 on all ports, so the block's hold checks assume that no input changes before the clock edge has reached its registers. In the functional mode the scan ports keep the same share of the period as in shift, 444 ps on ``clk`` and 800 ps on ``hclk``, because a scan flop times its scan input in both modes. ``rst_n`` and ``hresetn`` are asynchronous and reach only their reset synchronizers, so they are bounded to one period of their clock and have no hold check. ``scan_en`` is held low in the functional mode and high in shift.
+The port budgets count from the mean arrival, so balance the chip's clock spine to the block's ``clk`` pin with the mean as the pin's insertion delay, 264.8 ps at SS and 187.2 ps at FF. The block's port registers are then clocked with the registers of the link layer and the vector unit, since they lie within 56 ps of the mean at every corner (11.6 ps on ``clk`` at SS in the release 1.0 run). The latest sink is given for the skew inside the block, which the block's own timing already covers. Balance ``hclk`` at the fabric in the same way, to 100.8 ps at SS and 62.7 ps at FF. The ``clk`` tree has two more inverters on every path than in the builds before release 1.0, which made its latest sink about 15 ps and its mean arrival about 12 ps later at SS, so rebalance a spine that was set to an earlier build's figures.
 
-The constraints source the sign-off tool's sdc.tcl (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which picks the register nearest the mean clock arrival as each port delay's reference pin. Set ``::clock_tree_built`` to 1 before you read them on the routed netlist, so that the clocks are propagated.
+The report's figures include the drive of the constraints' ``BUFx4_ASAP7_75t_L`` at the pin and the 5% late derate. The timing models carry the tree alone as the minimum and maximum clock tree path: ``clk`` 205.0 to 278.7 ps at SS and 151.0 to 207.7 ps at FF, ``hclk`` 60.9 to 89.6 ps at SS and 41.1 to 59.3 ps at FF. A chip timer that reads the models adds your driver and your derate to these.
 
-Timing models
--------------
-
-The models were written by OpenSTA's ``write_timing_model`` from the extracted block. An input has scalar setup and hold constraints against ``clk`` or ``hclk``, an output has clock-to-output tables against its load, and both clock pins have their insertion delay. Note the following when you time the chip with them:
-
-* The arcs carry neither the on-chip variation derate nor the clock uncertainty of the block's constraints. The chip's derate covers the block's clock-to-output arcs, but not its setup and hold constraints. For sign-off of the paths across the block's edge, time the chip flat with the block's netlist and its SPEF (``read_spef -path`` for each instance).
-* ``scan_en`` keeps its arcs, although the functional constraints hold it low, so that the same models serve for timing shift. Its setup constraint is long, because it reaches all scan flops and clock gates.
-* ``rst_n`` and ``hresetn`` have setup arcs only.
-* The inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:24]``, ``rx_hdr_data[31:28]``) have no arcs, and neither has ``ahb_hresp``, which is tied to OKAY.
-* ``VDD`` and ``VSS`` appear as plain input pins without arcs. Leave them unconnected in the netlist.
-
-ASAP7 has one set of extraction rules, so the SS and FF SPEF files carry the same parasitics. The SPEF uses a name map and holds every routed net. A driver whose net has no load has no wire and is not annotated.
-
-The window's eight ``fakeregfile_128x64`` macros have only a typical Liberty view in the kit (218 ps from clock to read data, 50 ps setup and hold). The block is timed with that view at both corners and derated by 10% on the macros, so any figure that rests on the macros' timing is an estimate. No boundary arc passes through a macro, but the block's slack and its clock tree balance include them. The kit ships no layout for these macros either, so they are empty cells in the GDS, and simulation of the netlist needs the project's model (sim/fakeregfile_128x64.sv).
+Both constraint files limit the slew to 75 ps at every pin of both clock trees, starting at the clock port, at every corner (Cantaloupe-CRE specification, Clock tree). In the release 1.0 run the worst pin of the ``clk`` tree reads 60.9 ps at SS and that of the ``hclk`` tree 43.2 ps. Drive ``clk`` and ``hclk`` with an edge at the pin at least as fast as that of the constraints' ``BUFx4_ASAP7_75t_L``.
 
 Reset and start-up
 ------------------
 
-Both clocks must run during reset. Hold ``rst_n`` and ``hresetn`` low for at least 32 ``clk`` cycles and at least 16 ``hclk`` cycles each. After a core reset, ``rx_hdr_ready``, ``rx_data_ready`` and ``tx_valid`` stay low until the core has loaded its head pointer. To start the block, write START with the token that the link layer will send first, and then set CTRL.ENABLE. The core loads the head pointer from the first configuration word with ENABLE set that arrives after its reset, and a register write reaches the core within 24 ``hclk`` cycles.
+Each reset pin is asynchronous and passes through a two-flop reset synchronizer (``cre_reset_sync``) on its own clock, because no ASAP7 scan flop has an asynchronous reset. Every flop with a reset uses a synchronous one, so both clocks must run during reset. To start the block:
 
-With a core reset alone, the link layer and the retire consumer must restart their streams at a row boundary, and START must hold the token at which the link restarts, written before or during the reset. Transfers can still complete on the first two ``clk`` edges after ``rst_n`` falls. A fabric reset alone returns the registers to their reset values, so the receive port stops at the next row boundary while retire goes on. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
+1. Run ``clk`` and ``hclk``, and hold ``scan_en`` low.
+2. Hold ``rst_n`` and ``hresetn`` low for at least 32 ``clk`` cycles and at least 16 ``hclk`` cycles, 35.6 ns at the nominal clocks.
+3. Release both resets.
+4. Write START with the token that the link layer will send first. You can also write it while the core is still in reset.
+5. Write CTRL with ENABLE set and the default top-k that you need (it resets to 8).
+6. The core loads its head pointer from the first configuration word with ENABLE set, which reaches it within 24 ``hclk`` cycles of the write. ``rx_hdr_ready`` can rise from then on, and STATUS.RUNNING reads 1 once a snapshot taken after that has arrived.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low
+     - Enters reset
+     - Leaves reset
+     - Ports
+   * - ``rst_n`` (core, ``clk``)
+     - 32 ``clk`` and 16 ``hclk`` cycles
+     - on the second ``clk`` edge after ``rst_n`` falls. Transfers can still complete on the first two edges.
+     - on the second ``clk`` edge after ``rst_n`` rises, or the third when the synchronizer resolves late
+     - ``rx_hdr_ready``, ``rx_data_ready`` and ``tx_valid`` are low after the second edge, until the core has loaded its head pointer after the reset
+   * - ``hresetn`` (fabric, ``hclk``)
+     - 32 ``clk`` and 16 ``hclk`` cycles
+     - on the second ``hclk`` edge after ``hresetn`` falls. A transfer in progress then is lost.
+     - two or three ``hclk`` edges after ``hresetn`` rises
+     - ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0 in reset. An access whose address phase falls in the exit window is held with ``ahb_hreadyout`` low until the reset has ended, and then completes.
+
+The minimum length covers each reset synchronizer and the far side's synchronizer and capture latency in both crossings, so a reset of one side cannot tear a word that the other side is capturing. The core reset is also synchronized into ``hclk``, where it clears STATUS.SNAPSHOT_VALID.
+
+A core reset alone clears the window, the header buffer, the pipeline, the output FIFO, the counters and the error bits, and rows and beats in flight are lost. The link layer and the retire consumer must restart their streams at a row boundary with it, and START must hold the token at which the link restarts, written before or during the reset. The consumer discards the beats of any partly received token. A fabric reset alone returns the registers to their reset values and keeps the window, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
+
+Receive traffic
+---------------
+
+A row is one header transfer and eight data beats, and rows are taken in header order. The sender (the link layer) must obey three rules, and the block is specified only for traffic that obeys them:
+
+* Every token from the start token on receives at least one row.
+* Every row of token t is sent before any row of token t+32 or later.
+* A token receives at least as many rows as the top-k (or the default) that its last row carries.
+
+Under these rules a legal row is less than 64 tokens ahead of the head and waits only for retire, so the port cannot deadlock. The block has no time-out. The table gives what it does with each row, with d = (token - head) mod 2^24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - What the block does
+     - What you see
+   * - d from 0 to 31
+     - accepts it into the token's slot, subject to the slot rules below
+     -
+   * - d from 32 to 63
+     - holds ``rx_data_ready`` low until the head has advanced far enough
+     - STALLS counts the cycles
+   * - d from 64 to 2^23 - 1
+     - takes all eight beats and drops the row
+     - WINDOW_DROPS counts it, ERROR.BEYOND is set
+   * - d of 2^23 or more
+     - takes all eight beats and drops the row
+     - WINDOW_DROPS counts it, ERROR.STALE is set
+   * - a slot that already has all its top-k rows
+     - drops the row
+     - ERROR.SLOT_FULL is set
+   * - a top-k that differs from the slot's
+     - adds the row, and sets the slot's top-k to the larger of the row's top-k and the accepted rows
+     - ERROR.TOPK_MISMATCH is set
+
+A broken rule shows as a head that stops. A token that receives no row is never retired. A row of token t+32 or later sent before the last row of token t waits in front of it for good. For example, the stream (0, top-k 2), (1 to 31, top-k 1), (33), (0), (32) stops with the head at 0, because the row of token 33 waits in front of token 0's second row. A last row that raises the top-k above the rows that the token receives leaves the token incomplete. In each case HEAD stops changing, and STALLS grows while the link offers beats. Only a core reset clears the window.
+
+Retired tokens leave in token order, starting at the start token, eight beats each. The port carries no token index or last flag, so the consumer counts eight beats per token.
+
+Port budgets
+------------
+
+A port budget is the time that the chip may spend outside the block, counted from the mean clock arrival at the block's registers (see Clocks). The minimum is 0 ps on every port, so the block's hold checks assume that no input changes before the clock edge has reached its registers. The constraints drive the inputs with ``BUFx4_ASAP7_75t_L`` and load the outputs with 4 fF. The derivation is in the Cantaloupe-CRE specification, Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock, period
+     - Input delay, max
+     - Output delay, max
+   * - ``func``
+     - ``rx_*``
+     - ``clk``, 1111 ps
+     - 600 ps
+     - 600 ps
+   * - ``func``
+     - ``tx_*``
+     - ``clk``, 1111 ps
+     - 450 ps
+     - 450 ps
+   * - ``func``
+     - ``ahb_*``
+     - ``hclk``, 2000 ps
+     - 1000 ps
+     - 1000 ps
+   * - ``func``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``, 1111 ps
+     - 444 ps
+     - 444 ps
+   * - ``func``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``, 2000 ps
+     - 800 ps
+     - 800 ps
+   * - ``shift``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``, 5000 ps
+     - 2000 ps
+     - 2000 ps
+   * - ``shift``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``, 5000 ps
+     - 2000 ps
+     - 2000 ps
+   * - ``shift``
+     - ``scan_en``
+     - ``clk`` (chains 0 to 6) and ``hclk`` (chain 7), 5000 ps
+     - 2000 ps
+     -
+
+In ``func`` the scan ports keep their shift share of the period, 0.4, because a scan flop times its scan input in every mode. ``scan_en`` is held low in ``func``, and in ``shift`` it is timed like a chain input against the clock of each chain. In ``shift`` the functional ports are not timed, so the tester must hold them steady. ``rst_n`` and ``hresetn`` are asynchronous and reach only their reset synchronizers, so they are bounded to one period of their own clock and have no hold check.
+
+The receive inputs have the least margin. The worst setup path of the release 1.0 run, +16.7 ps at SS, starts at ``rx_data_valid`` with its 600 ps outside and ends at the enables of the tracker's slot clock gates, so that input must not arrive later than its budget. In ``shift``, ``scan_en`` has +2364.9 ps of setup at SS and +56.4 ps of hold at FF.
+
+Power and IR drop
+-----------------
+
+The testbench's sustained top-8 workload (7,581 ns at 900 MHz) gives the activity for power, from a simulation without cell delays, so glitch power is left out. Sign-off reports the power at the typical corner as follows.
+
+.. list-table:: Power on the workload, release 1.0 run
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock tree
+     - 3.59
+   * - registers
+     - 4.32
+   * - combinational logic
+     - 6.93
+   * - window macros, from their typical view (5.0 mW each)
+     - 39.96
+   * - window macros, the specification's estimate of 2 mW each
+     - 16.00
+   * - total
+     - 70.80
+
+Leakage is 1.09 mW of the total, 1.03 mW of it in the macros' view. Sign-off adds the 2 mW of each macro to what the macro's view gives, so the macros draw 56.0 mW, 79% of the block.
+
+Sign-off measures the static drop with this power at 0.70 V, with ideal supplies at the five M9 straps of each net. ``VDD`` drops 16.4 mV (2.34%) and ``VSS`` 14.7 mV (2.10%), against the limit of 3% (21.0 mV). The worst point of ``VDD`` is at the supply pins of bank 1's macro 2 (90.32, 88.22 um) and that of ``VSS`` at bank 0's macro 2 (6.34, 87.84 um), so both figures rest mostly on the macros' estimated power. The static drop scales with the current, so the block's power can rise by about 28% before it reaches 3%. The block takes the whole 3% from its M9 pins to its cells (Cantaloupe-CRE specification, Power grid). The drop in your grid up to those pins adds to it, so budget your own grid with what remains of the chip's total.
+
+Estimates from the macros' typical view
+---------------------------------------
+
+The kit ships the window's ``fakeregfile_128x64`` with a typical Liberty view only (218 ps from clock to read data, 50 ps setup and hold), without a layout, and with a Verilog model whose ports differ from the LEF's. The following rest on that view and are estimates:
+
+* Macro timing. The block is timed with the typical view at SS and FF, with a 10% derate on the macros in place of the 5% on every other cell, so the read takes 240 ps late and 196 ps early. Every slack through a macro, and the balance of the 16 macro clock pins against the registers that feed and capture them, rests on it. No boundary arc passes through a macro.
+* Macro power. The 39.96 mW from the view and the 16.00 mW added to it make 79% of the block's power, and the worst IR drop lies at a macro.
+* Layout. The macros are empty cells in the GDS, and sign-off's DRC and LVS take them as their LEF pins. Your chip needs the macro's real layout.
+* Simulation. A simulation of the netlist needs the project's model, sim/fakeregfile_128x64.sv.
+
+Slice placement script
+----------------------
+
+The slice placement script, flow/scripts/slices.tcl, is one of the block's deliverables. It places the lane registers as 32-bit columns in the four bands of the lane channel, aligned to the data pins of the window macros, and fixes them before global placement, so that the placer fills in the logic around them. The release 1.0 run placed 2,888 flops, 722 in each band. The Cantaloupe-CRE specification, Floorplan, gives the columns and their places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Found by
+   * - ``rx_data`` input register
+     - the flops whose D pin an ``rx_data`` port bit reaches through at most three levels of logic
+   * - ``tx_data`` output register
+     - the flop that drives a ``tx_data`` port bit, directly or through buffers and inverters
+   * - read registers
+     - the flops that a macro's ``rdata_out`` pin reaches through at most four levels of logic
+   * - write registers
+     - the flop that drives a macro's ``wdata_in`` pin, directly or through buffers and inverters
+   * - lane stages
+     - the other flops of each ``gen_lane`` instance, ordered by their depth in the lane's pipeline, and split at the first stage that the read data feeds
+   * - macros
+     - the bank and band in each macro's instance path
+
+The script finds nothing by a fixed instance name, so it follows the netlist after each synthesis. It stops with an error when a port bit or macro data pin has no register, when a band has no room for its columns, or when no free site lies near a column. It writes the site of every bit to build/cre/slices.tsv, a generated file that the own check ``scripts/check_slices.py`` compares with the final database, where every bit must lie within 2 um of its site.
+
+The placement stage sources the script on every build, so ``make place`` reruns it whenever the netlist, the floorplan or the script changes. To run it in your own OpenROAD session, set ``BUILD`` and ``DB`` in the environment, source flow/scripts/common.tcl (which reads flow/scripts/settings.tcl), load a floorplanned database with the macros placed and the taps inserted, and source flow/scripts/slices.tcl before global placement.
 
 Test
 ----
 
-The block has eight scan chains of scan flops: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain needs a lock-up latch. While ``scan_en`` is high, all clock gates are open and each chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain with an odd number of flops passes its data inverted. The stitching step of the placement stage prints the length of each chain in build/cre/logs/3_place.log. The window macros are not tested by scan. In shift the functional ports are not timed, so the tester must hold them steady. The shift constraints are constraints/cre_shift.sdc in the repository and are not among the views (Cantaloupe-CRE interface, Test).
+The block has eight scan chains of scan flops: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain needs a lock-up latch. While ``scan_en`` is high, all clock gates are open and each chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain with an odd number of flops passes its data inverted. The stitching step of the placement stage prints the length of each chain in build/cre/logs/3_place.log. The window macros are not tested by scan (Cantaloupe-CRE interface, Test).
 
-Not signed off
---------------
+Open items
+----------
 
-The block has not yet passed the project's sign-off, and the views are only as good as the database they were written from. The following are open:
+The block passed sign-off and the project's own checks in the release 1.0 run, and the following remain open:
 
-* The clock insertion delay and skew of the final tree against 350 ps and 80 ps.
-* The block's power and its static drop against 3%.
-* The port budgets and register skew on the final database at both corners.
-* The figures that rest on the window macros' typical view, which stay estimates.
-* The models' missing derate and uncertainty, which only flat timing of the chip covers.
-* A transistor-level netlist for the chip's LVS, which is not among the views.
+* The setup margin is thin: +16.7 ps at SS in ``func``, from the receive input ``rx_data_valid`` to the enable of a tracker slot's clock gate (see Port budgets).
+* One mutant survives the sign-off mutant run: bank 0 macro 0's write enable stuck at 1. It rewrites the last written word with the same data, so no test at the ports can tell it apart. Only the project's own write-port check, which compares every macro write with the writes that accepted beats owe, catches it (run record Window write-port check).
+* The macros have a typical view only, so their timing, their power and the IR drop are estimates (see Estimates from the macros' typical view).
+* Sign-off's DRC deck draws 36 of the die's 170 windows in a run, and the release 1.0 layout was checked in that one draw, so its other 134 windows have not been checked.
+* The scan flush simulation through every chain and the four-state reset checks, on the RTL and on the final netlist, run without cell delays.
+* The protocol model of the pipeline is cut down to finish in about 150 s. It sends tokens in order with each token's rows back to back, sends at most one row for a full slot and no row outside the window, and models neither a change of ENABLE nor a reset (Cantaloupe-CRE protocol models).
+* The timing models carry no on-chip variation derate and one arc per output. Against flat timing they are up to 27.7 ps optimistic on the inputs and 31.9 ps on the outputs' maximum at SS, and up to 303.6 ps optimistic on output hold (see Views). Time the paths across the block's edge flat for sign-off.
+* The handed-over constraints source the sign-off tool's sdc.tcl (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not among the views, so they read only where that tool is installed.

@@ -3,7 +3,7 @@ Cantaloupe-CRE specification
 
 Cantaloupe-CRE sums the expert outputs of a mixture-of-experts layer for one 64-element slice of the hidden dimension. Every row that arrives is one expert's contribution to one token. The engine multiplies the row by its gate, adds it into the token's slot of a 32-token reorder window, and once the token has all of its top-k contributions, sends its 64 sums as BF16, in token order. Each die carries 32 instances, one per slice. The block is built flat, as the single level ``cre`` with top module ``cre_top``, in ASAP7 at 900 MHz.
 
-The ports, registers, reset behaviour and every rule that a user of the block sees are in the Cantaloupe-CRE interface document. This document gives the design behind them: the datapath and its arithmetic, the pipeline, the window and its arbitration, the clocking, the floorplan, and the budgets from which the main sizes follow.
+The ports, registers, reset behaviour and every rule that a user of the block sees are in the Cantaloupe-CRE interface document. This document gives the design behind them: the datapath and its arithmetic, the pipeline, the window and its arbitration, the clocking, the floorplan, and the budgets from which the main sizes follow. Figures measured on a build come from the release 1.0 run (clean sign-off of commit 949b5bd, run record Release 1.0), unless they name another run.
 
 Units
 -----
@@ -168,12 +168,48 @@ The minimum reset length of 32 ``clk`` and 16 ``hclk`` cycles covers the reset s
 Test
 ----
 
-Every flop is a scan flop. The flow swaps each DFFHQN for the SDFH of the same drive after the floorplan and stitches the chains by location after global placement, with its own odb scripts, because ASAP7's scan flop has only QN and the flow's own scan insertion does not serve this kit. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no lock-up latch is needed. Each synchronizer's first stage is followed directly by its second stage, so that the first stage drives nothing but the next flop, and no chain ends on a first stage. Clock gates are ICG cells behind ``cre_clock_gate`` with ``scan_en`` on the test enable. The scan ports stand in the RTL, with outputs tied low until stitching. In ``shift`` the functional ports are not timed, and the macros are not tested by scan.
+Every flop is a scan flop. The flow swaps each DFFHQN for the SDFH of the same drive after the floorplan and stitches the chains by location after global placement, with its own odb scripts, because ASAP7's scan flop has only QN and the flow's own scan insertion does not serve this kit. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``hclk`` flops, so no lock-up latch is needed. Each synchronizer's first stage is followed directly by its second stage, so that the first stage drives nothing but the next flop, and no chain ends on a first stage. Clock gates are ICG cells behind ``cre_clock_gate`` with ``scan_en`` on the test enable. The scan ports stand in the RTL, with outputs tied low until stitching. In ``shift`` the functional ports are not timed, ``scan_en`` is timed like a chain input (see Timing budgets), and the macros are not tested by scan.
 
 Floorplan
 ---------
 
-The outline is portrait, 1.7 high for 1 wide, sized to 52% utilization: the cell area with scan flops plus the macro area (8 x 280.9 = 2,247 um2), over the core area at the start of global placement. The plan's first estimate is about 100 by 170 um. The floorplan script derives the outline from the netlist.
+The outline is portrait, 1.7 high for 1 wide, with the core at 52% utilization at the start of placement: the cell area with scan flops, the taps and the macros, over the core area. The plan's first estimate was about 100 by 170 um. The floorplan script derives the outline from the synthesized netlist on every build. It counts each flop at the area of the scan flop that will replace it, adds the macros and an estimate of the taps, divides by 0.52, and rounds the width to whole sites (0.054 um) and the height to whole rows (0.27 um). The core stands 2.16 um inside the die on every side.
+
+.. list-table:: Outline, from the netlist of the release 1.0 run
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Cells after the scan swap
+     - 5,224.9 um2
+     - 4,750.3 um2 as synthesized, with each of the 5,884 flops counted as its SDFH
+   * - Macros
+     - 2,247.2 um2
+     - 8 x 8.36 x 33.60 um
+   * - Taps, estimated
+     - 67.9 um2
+     - 582 rows with four cells of 0.029 um2 each
+   * - Core area at 52%
+     - 14,499.9 um2
+     - (5,224.9 + 2,247.2 + 67.9) / 0.52
+   * - Core width
+     - 92.34 um (1,710 sites)
+     - sqrt(14,499.9 / 1.7) = 92.35 um, rounded to sites
+   * - Core height
+     - 157.14 um (582 rows)
+     - 14,499.9 / 92.34 = 157.03 um, rounded to rows
+   * - Core
+     - 92.34 x 157.14 um, 14,510 um2
+     - aspect 1.70
+   * - Die
+     - 96.66 x 161.46 um, 15,607 um2
+     - the core and 2.16 um on every side
+   * - Utilization at the floorplan
+     - 51.85%
+     - 7,524.0 um2 of cells, macros and the 1,781 tap and end cap cells actually inserted, over 14,510 um2
+
+This die is the outline at RTL freeze, and a goal of the sign-off limits holds it to at most 15,700 um2. Each um2 of cells adds about 2 um2 of die (1/0.52 for the core, and about 4% more for the margin), so the remaining 93 um2 allow about 47 um2 (0.9%) more cell area before the rounding to whole sites and rows is counted.
 
 .. list-table::
    :header-rows: 1
@@ -182,40 +218,224 @@ The outline is portrait, 1.7 high for 1 wide, sized to 52% utilization: the cell
      - Place
      - Contents
    * - Bank 0 column
-     - flush with the west core edge
+     - flush with the west core edge, 15.434 um wide with its halo
      - four macros stacked on a 34.56 um pitch (128 rows), mirrored so that their pins face east
    * - Bank 1 column
-     - flush with the east core edge
+     - flush with the east core edge, 15.434 um wide with its halo
      - four macros, unmirrored, pins facing west
    * - Lane channel
-     - between the columns, about 80 um wide
+     - between the column halos, 61.472 um wide
      - four bands, band m level with macro m, each with the ``rx_data`` input register for elements 2m and 2m+1 at its west side, lanes 2m and 2m+1 with their read and write registers, the retire read and rounding of those elements, and the ``tx_data`` register at its east side
    * - North strip
-     - above the columns
+     - above the columns, 16.74 um high
      - header buffer, accept logic, tracker, retire sequencer, FIFO control, counters, crossings, register file
 
-The columns stand at the core edges because rows narrower than about 14 um beside a macro get no tap cells. Port pins in front of a column reach the channel on M6, the only horizontal layer that is free over the macros (their obstructions cover M1 to M4). The height of the north strip and the width of the channel are set from the netlist so that every region starts within about 5 points of the block's utilization (finding R9).
+The columns stand at the core edges because rows narrower than about 14 um beside a macro get no tap cells. Port pins in front of a column reach the channel on M6, the only horizontal layer that is free over the macros (their obstructions cover M1 to M4).
 
-In each band the slice script places the 32-bit registers as columns. The read registers stand level with the macros' read data pins, the write registers level with the write data pins, and the lane pipeline registers between them. The script finds the registers by name, places and fixes them before global placement, and reruns on every build. Every lane register bit must stay within 2 um of its scripted site after routing.
+The height of the north strip and the halos of the columns are set from the netlist, so that every region starts at the block's density (finding R9). The lanes, the window and retire (4,408.8 um2 of cells after the scan swap) go to the channel, and the other units (816.1 um2) to the north strip. A column holds nothing but its four macros, so its halo is the keep-out that brings the macros to 52% of the column.
 
-Clock
------
+.. list-table:: Regions, from the same netlist
+   :header-rows: 1
 
-The clock enters at the southwest corner, where the chip's clock spine ends. A trunk on M7 runs from the pin to the centre of the block and splits there into a balanced H-tree, so that every tap has the same trunk delay. The trunk and the H-tree are routed with a non-default rule: five times the minimum width on M5 to M7, with the 0.072 um spacing that the LEF asks beside wide wires, and the minimum width at double spacing on M4, because a wide M4 stub leaves notches at the inverters' via pads. Leaf trees hang from the taps. Each macro clock pin gets its own buffer at leaf depth, matched to the registers that feed and capture it, because one macro's two clock pins (25 fF each) load a leaf as much as about a hundred flops (finding R11).
+   * - Size
+     - Value
+     - Derivation
+   * - Macro pitch
+     - 34.56 um (128 rows)
+     - a macro is 33.60 um high, which leaves 0.96 um between macros
+   * - Macro stack
+     - 137.28 um
+     - 3 x 34.56 + 33.60
+   * - North strip
+     - 16.74 um
+     - 816.1 / (0.52 x 92.34) = 17.00 um, less the rounding of the columns
+   * - Column height
+     - 140.40 um (520 rows)
+     - 157.14 - 17.00 = 140.14 um, rounded up to rows
+   * - Top halo
+     - 3.12 um
+     - 140.40 - 137.28, at least 1.08 um
+   * - Column width
+     - 15.434 um
+     - 4 x 280.9 um2 / (0.52 x 140.40 um) = 15.39 um, with the halo rounded up to sites
+   * - Side halo
+     - 7.074 um (131 sites)
+     - 15.39 - 8.36 = 7.03 um, rounded up to sites, at least 2.16 um
+   * - Lane channel
+     - 61.472 um
+     - 92.34 - 2 x 15.434
 
-The farthest sink is about 255 um from the pin along the trunk and tree, which puts insertion at about 300 to 340 ps at SS against the 350 ps limit (finding R8). The 80 ps skew budget is shared as 20 ps between taps, 40 ps within leaf trees, and 20 ps for clock gates and on-chip variation. Registers on port paths must stay within 5% of the period (56 ps) of the mean clock arrival at every corner.
+At the floorplan of that run the columns start at 51.85%, the channel at 51.61% and the north strip at 53.21%, all within 5 points of the block's 51.85%.
+
+In each band the slice script places the lane registers as 32-bit columns, one bit per row, so that a column is 32 rows (8.64 um) high. A macro's 64 read data pins lie on a 0.144 um pitch over its lowest 9.1 um, with lane 2m in the lower half, and its 64 write data pins over the next 9.1 um. The input, read and output registers and the multiplier stages stand on rows 0 to 31 of the band, level with the read data, and the write registers and the adder stages on rows 35 to 66, level with the write data. No bit then lies more than 4.6 um above or below its macro pin. Columns stand at least 2.16 um apart, room for the widest scan flop (SDFHx4, 1.674 um), because repair can upsize a fixed flop.
+
+.. list-table:: Slice columns in each band
+   :header-rows: 1
+
+   * - Registers
+     - Columns
+     - Place
+   * - ``rx_data`` input register
+     - 1
+     - 0.54 um inside the bank 0 halo, at the read level
+   * - bank 0 write registers
+     - 2
+     - 0.54 and 2.70 um inside the bank 0 halo, at the write level
+   * - multiplier stages
+     - 4
+     - spread between the input register and the read registers
+   * - accumulate and retire read registers
+     - 4
+     - centred in the channel, 2.16 um apart
+   * - adder stages
+     - 10
+     - spread between the write registers of the two banks
+   * - bank 1 write registers
+     - 2
+     - mirror images of bank 0's, inside the bank 1 halo
+   * - ``tx_data`` output register
+     - 1
+     - 0.54 um inside the bank 1 halo, at the read level
+
+The read registers take data from both banks through the bank mux, so they stand at the centre of the channel, 33 to 42 um from the macro pins of either column. The release 1.0 run placed 722 flops in each band, 2,888 in all. The script finds the registers by query, from the ``rx_data`` and ``tx_data`` port bits and from the macros' data pins through the netlist, and the lane stages by their lane's instance and their depth in its pipeline. It places and fixes them before global placement and reruns on every build. Every lane register bit must stay within 2 um of its scripted site after routing.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, where the chip's clock spine ends. A trunk on M7 runs from the pin to the centre of the block and splits there into a balanced H-tree, so that every tap has the same trunk delay. An inverter drives the trunk at least every 60 um, which gives three inverters from the pin to the root, and the H-tree ends in one inverter beside each of the eight taps, so that no H-tree node drives more than two inverters. Both keep the upper tree within the clock-path slew limit below, and the inverter count to every sink stays even. The trunk and the H-tree are routed with a non-default rule: five times the minimum width on M5 to M7, with the 0.072 um spacing that the LEF asks beside wide wires, and the minimum width at double spacing on M4, because a wide M4 stub leaves notches at the inverters' via pads. Leaf trees hang from the taps. Each macro clock pin gets its own buffer at leaf depth, matched to the registers that feed and capture it, because one macro's two clock pins (25 fF each) load a leaf as much as about a hundred flops (finding R11).
+
+The farthest sink is about 255 um from the pin along the trunk and tree, and a path to it passes about a dozen stages. The table takes a late ``clk`` path of the release 1.0 run as timed at SS after its clock tree stage, with placement parasitics.
+
+.. list-table:: Insertion delay of a late ``clk`` path at SS
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ps)
+   * - port and entry inverter
+     - 35.2
+   * - trunk (about 108 um on M7), its repeater and the root inverter
+     - 70.8
+   * - H-tree, two levels and the tap's own inverter
+     - 85.3
+   * - tap and twig inverters
+     - 40.2
+   * - pad buffer
+     - 33.1
+   * - clock gate
+     - 26.3
+   * - leaf buffer and wire to the clock pin
+     - 27.8
+   * - total, against 350
+     - 318.7
+
+After routing, the run's own clock report gives 316.1 ps at the latest ``clk`` sink at SS, 255.9 ps at TT and 227.6 ps at FF, with a mean arrival of 264.8 ps at SS. That leaves 33.9 ps of the 350 ps limit at SS (finding R8). The trunk repeater and the tap's H-tree inverter, which the slew limit asked for, cost about 15 ps of that at SS.
+
+The 80 ps skew budget is shared as 20 ps between taps, 40 ps within leaf trees, and 20 ps for clock gates and on-chip variation. The routed tree of the run has 31.9 ps of skew at SS and 25.7 ps at FF by the own report, and sign-off measures 26.5 ps. Registers on port paths must stay within 5% of the period (56 ps) of the mean clock arrival at every corner, because the port budgets count from that mean. The farthest port register of the run lies 11.6 ps from it at SS.
+
+Every pin of both clock trees, from the clock port through the repeaters and clock gates to the register and macro clock pins, must have a slew of at most 75 ps at every corner. Sign-off limits the slew at register clock pins to 60 ps at the typical corner. Delays at the slow corner are about 1.25 times those at the typical one (the routed ``clk`` tree's insertion is 316.1 ps at SS against 255.9 ps at TT, a ratio of 1.24), so 60 x 1.25 = 75 ps keeps the typical edge rate at SS. The limit also covers the pins inside the tree, because a slow edge at a repeater or clock gate adds delay and on-chip variation to every sink behind it, which the skew budget does not carry. One figure serves every corner, and the tree is built to meet it at SS. Both constraint files set it with ``set_max_transition -clock_path``, and the project's clock report reads the slew at every pin of both trees in both modes at SS, TT and FF and fails where one is over. The routed tree of the release 1.0 run meets it. Its clock report reads 35.7 ps at the register clock pins at SS, and 60.9 ps at SS and 60.8 ps at FF at the worst pin of the ``clk`` tree, the input of a twig inverter at tap 7. The worst pin of the ``hclk`` tree reads 43.2 ps at SS. The trunk repeater and the H-tree inverter at each tap were added to meet it (run record Closure).
 
 Power grid
 ----------
 
 M1 and M2 carry the row rails. M5 straps run north to south across the whole core and pick up the macros' M4 supply pins, which run east to west across each macro. An M8 and M9 mesh carries the block's supply pins on M9. Signals route on M2 to M7.
 
-The static drop budget is 3% of the supply on each rail. The estimate uses the power of the sustained workload plus 2 mW for each macro. In a hierarchy the limit is shared between the levels, since their drops add. This block is one level, so it takes the whole 3%.
+The static drop budget is 3% of the supply on each rail, which sign-off measures at the typical corner's 0.70 V with the power of the sustained workload. The macros have only a typical view, so their power is that view's figure plus 2 mW for each macro as an estimate. In a hierarchy the limit is shared between the levels, since their drops add. This block is one level, so it takes the whole 3%, measured from its M9 pins.
+
+.. list-table:: Static IR drop budget
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Limit
+     - 21.0 mV per rail
+     - 3% of 0.70 V
+   * - Block power
+     - 70.8 mW, about 101 mA per rail
+     - sustained top-8 workload at the typical corner
+   * - Each macro
+     - 7.0 mW, 10 mA
+     - 5.0 mW from its typical view and the 2 mW estimate
+   * - Row rails
+     - M1 and M2, 0.018 um, on every row
+     - no cell is more than 2.7 um along its rail from an M5 strap of each net
+   * - M5 straps
+     - 0.12 um, a pair every 5.4 um
+     - one or two straps of each net cross each 8.36 um wide macro and meet its M4 pins
+   * - M8 straps
+     - 0.544 um on a 10.8 um pitch
+     - no wider, because each stacked via leaves an M6 pad as tall as the strap is wide (rule M6.W.2)
+   * - M9 mesh
+     - 1.6 um on a 21.6 um pitch, five straps of each net
+     - the block's supply pins
+   * - Worst drop
+     - 16.4 mV (2.34%) on VDD, 14.7 mV (2.10%) on VSS
+     - at the supply pins of bank 1's macro 2 on VDD and of bank 0's macro 2 on VSS, release 1.0 run
+   * - Headroom
+     - 28%
+     - 21.0 / 16.4, since the static drop scales with the current
+
+The worst drop of each rail lies at a macro, so it rests mostly on the macros' estimated power.
 
 Timing budgets
 --------------
 
-.. list-table::
+A port delay is the time spent outside the block, counted from the mean clock arrival at the block's registers. The minimum is 0 ps on every port. The time left inside is the period less the outside delay and the setup uncertainty, from which the 5% on-chip variation still comes off.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock, period (ps)
+     - Outside, max (ps)
+     - Inside, less uncertainty (ps)
+   * - ``func``
+     - ``rx_*``
+     - ``clk``, 1111
+     - 600
+     - 481
+   * - ``func``
+     - ``tx_*``
+     - ``clk``, 1111
+     - 450
+     - 631
+   * - ``func``
+     - ``ahb_*``
+     - ``hclk``, 2000
+     - 1000
+     - 940
+   * - ``func``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``, 1111
+     - 444
+     - 637
+   * - ``func``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``, 2000
+     - 800
+     - 1140
+   * - ``shift``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``, 5000
+     - 2000
+     - 2970
+   * - ``shift``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``, 5000
+     - 2000
+     - 2940
+   * - ``shift``
+     - ``scan_en``
+     - ``clk`` and ``hclk``, 5000
+     - 2000
+     - 2970 and 2940
+
+The receive port has the largest outside share of a core period, because the link layer sits across the die. Only 481 ps remain inside, so the receive input and output registers stand within about 15 um of their pins, and the accept decision has the 425 ps worked out under Accept decision. The worst setup path of the release 1.0 run starts at ``rx_data_valid`` and ends at the enables of the tracker's slot clock gates, with +16.7 ps at SS. The scan ports have 0.4 of the period outside in both modes: 2000 of 5000 ps in ``shift``, and in ``func`` 0.4 x 1111 = 444 ps on ``clk`` and 0.4 x 2000 = 800 ps on ``hclk``, because a scan flop times its scan input in every mode. In ``shift`` the functional ports are not timed. Each reset pin is asynchronous and is bounded to one period of its own clock up to its synchronizer, with no hold check.
+
+``scan_en`` selects the scan input of every flop and opens every clock gate, and it changes only between shift and capture. It is timed in ``shift``, for setup and hold at SS and FF, against the clock of each chain: ``clk`` for chains 0 to 6 and ``hclk`` for chain 7. Its input budget is that of the scan inputs, 2000 ps of the 5000 ps shift period, counted from the mean clock arrival at the registers, with a minimum of 0 ps. That leaves 3000 ps, less the setup uncertainty, for its fan-out tree to every scan flop and clock gate. Because ``scan_en`` may change as soon as the mean clock arrival, its tree must delay it, at each register clocked after the mean, by at least that register's lateness (up to 51 ps on ``clk`` at SS and 40 ps at FF in the routed tree of the release 1.0 run), its hold time and the 8 ps hold uncertainty. The flow reads only the functional constraints, which hold ``scan_en`` low for sign-off. From placement on, the flow sets it free and times it with the same 3000 ps inside the block, expressed in the functional periods: its input delay is the period less 3000 ps (-1889 ps on ``clk`` and -1000 ps on ``hclk``). The fan-out tree that the flow builds for ``scan_en`` is therefore sized and hold-repaired against the shift budget. After stitching, the flow removes the placer's buffers from ``scan_en`` and builds the tree from leaf buffers over groups of at most 24 enables and branch buffers over groups of at most 12. In the release 1.0 run it has 275 buffers in four levels to 6,024 enables, and ``scan_en`` has +2364.9 ps of setup at SS and +56.4 ps of hold at FF in ``shift``.
+
+.. list-table:: Other budgets
    :header-rows: 1
 
    * - Budget
@@ -225,21 +445,19 @@ Timing budgets
    * - Fabric period
      - 2000 ps, less 60 ps setup uncertainty
    * - Insertion delay and skew
-     - at most 350 and 80 ps at SS, estimated 300 to 340 ps
+     - at most 350 and 80 ps at SS, 316.1 and 31.9 ps as routed (see Clock tree)
+   * - Clock-path slew
+     - at most 75 ps at every pin of both clock trees, at every corner, 60.9 ps as routed
    * - Memory read stage
-     - 218 ps plus 10%, the bank mux and at most 40 um of wire into the read register, which stands in the channel
-   * - Receive and retire ports
-     - 600 and 450 ps outside, so input and output registers stand within about 15 um of their pins
-   * - Register port
-     - 1000 ps outside, in a 2000 ps period
+     - 218 ps plus 10%, the bank mux and about 40 um of wire into the read register, which stands at the centre of the channel
    * - Macro inputs
      - 50 ps hold at every corner, so room for about five hold buffers an input near the pins
    * - Static IR drop
-     - 3% per rail, with 2 mW per macro
+     - 3% per rail, with 2 mW added to each macro (see Power grid)
    * - SLVT
      - at most 28% of cells, LVT first, SLVT only where repair needs it
    * - Repair margins
-     - setup 10 ps after the clock tree and 5 ps on global routes; hold 15 ps after the clock tree, 10 ps on global routes and 15 ps in the ECO on the extracted routed wires, where the global-route estimate had left the scan input ports 20 ps better than extraction
+     - setup 10 ps after the clock tree and 15 ps on global routes, hold 15 ps after the clock tree, on global routes and in the ECO on the extracted routed wires, because the global-route estimate does not model the wide wires of the trunk and H-tree and reads the scan input ports up to about 18 ps better than extraction
 
 Size
 ----
@@ -274,7 +492,34 @@ The plan estimated about 50,000 cells at eight lanes, about 60% of them in the l
      - 1,294
      - 386
 
-The lanes hold 58% of the cells, as planned, but the adders and multipliers map to fewer cells than the plan assumed. ``LANES`` is set to 8, the largest accepted value and therefore the one nearest 50,000 cells. The planned size of the block is corrected to about 39,000 cells after synthesis, growing by the scan swap, repair buffers and the clock tree to about 45,000 at routing. No function is added or removed to reach a size. Macro area is 2,247 um2.
+The lanes hold 58% of the cells, as planned, but the adders and multipliers map to fewer cells than the plan assumed. ``LANES`` is set to 8, the largest accepted value and therefore the one nearest 50,000 cells. The planned size of the block is corrected to about 39,000 cells after synthesis, growing by the repair buffers and the clock tree to about 45,000 at routing. No function is added or removed to reach a size. Macro area is 2,247 um2.
+
+.. list-table:: Cell count at ``LANES = 8``
+   :header-rows: 1
+
+   * - Figure
+     - Cells
+     - Source
+   * - plan estimate
+     - about 50,000
+     - the plan
+   * - first synthesis
+     - 38,635
+     - run record Trial synthesis
+   * - planned size after synthesis
+     - about 39,000
+     - the first synthesis, rounded
+   * - locked cell figure
+     - 78,000
+     - twice the planned size
+   * - last synthesis
+     - 37,494 (34,905 logic cells)
+     - release 1.0 run
+   * - placed and routed
+     - 44,397
+     - the same run
+
+The sign-off limits set the block's cell figure to 78,000, twice the planned size, as a ceiling that leaves room for the repair buffers and the clock tree, and sign-off's size check holds the synthesized netlist against it. The last synthesis is 37,494 cells, 48% of that figure. The routed block holds 44,397 cells, 18% more than synthesis, mostly hold buffers, with the clock tree and the ``scan_en`` tree (run record Clock tree).
 
 Verification
 ------------

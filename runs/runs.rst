@@ -96,3 +96,23 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0, deck 0
      - 5,975 (cells)
      - Clean sign-off
+   * - closure build, first sign-off
+     - 2106829 to 12de61d (uncommitted ECO)
+     - sign-off, SIGNOFF FAIL
+     - +12.6 (extracted)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 8 M5 spacing markers, deck 0
+     - 5,907
+     - Closure
+   * - closure build, second sign-off
+     - 949b5bd
+     - sign-off, SIGNOFF PASS
+     - +16.7 (extracted, propagated)
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0, deck 0
+     - 5,901
+     - Closure
