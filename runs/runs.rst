@@ -116,3 +116,23 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0, deck 0
      - 5,901
      - Closure
+   * - clean ``make signoff``, closure build
+     - 949b5bd
+     - sign-off, SIGNOFF PASS
+     - +16.7 (extracted, propagated)
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0, deck 0
+     - 5,901
+     - Release 1.0
+   * - ``signoff run --release``
+     - 69c9550
+     - release bars, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0, deck 0
+     - 5,901
+     - Release 1.0
