@@ -20,7 +20,7 @@ Runs
    * - clean sign-off of the release
      - 93e6a23
      - ``make signoff THREADS=8`` in a fresh clone with an empty build folder
-     - started at 18:26 beside the other runs; not finished when this record was written
+     - SIGNOFF PASS, 30 checks passed (rebuilt 3 of 3), record not applicable as the run records; own checks 7 of 7; make exit 0; 95 minutes; views and netlist byte for byte those of the 949b5bd run
    * - release bars
      - 69c9550
      - ``signoff run signoff/cre.toml --release -j 6``, on the build of the clean run of commit 949b5bd
