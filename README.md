@@ -75,7 +75,7 @@ It runs the reference model's tests, the lane, register-port and window write-po
 | `make unit-tests` | reference model, lane, register-port and write-port tests |
 | `make bench` | testbench, coverage and mutants under sign-off |
 
-Each stage runs only when the content of its inputs has changed, so a checkout laid anew over a kept build folder runs nothing. `make signoff THREADS=8` took 93 minutes on this machine's 15 cores from an empty build folder, with at most about 9 GB of memory in detailed routing.
+All results go to build/, which make creates as a plain folder when it is absent and which git ignores. To keep builds on another disk, make build a link to a folder there before the first make (for example `mkdir -p /var/cache/cre-build && ln -s /var/cache/cre-build build`). Each stage runs only when the content of its inputs has changed, so a checkout laid anew over a kept build folder runs nothing. `make signoff THREADS=8` took 93 minutes on this machine's 15 cores from an empty build folder, with at most about 9 GB of memory in detailed routing.
 
 ## Documents
 
