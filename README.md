@@ -4,7 +4,7 @@ Cantaloupe-CRE is the combine receive engine of an MoE accelerator's all-to-all:
 
 **Release 1.0** is commit 69c9550. `signoff run signoff/cre.toml --release` passed on it (SIGNOFF PASS, 31 checks, nothing open) with the build of a clean `make signoff` of commit 949b5bd, whose rtl/, constraints/, flow/, scripts and tests are those of the release, and which ended SIGNOFF PASS from an empty build folder. A clean `make signoff` of commit 93e6a23, which has the committed views, also ended SIGNOFF PASS with 30 checks, rebuilt among them (run record Release 1.0).
 
-![Routed block](runs/img/final.png)
+![Routed block](runs/img/layout.png)
 
 The picture shows the routed block of the release run (commit 949b5bd) before fill: the two macro columns at the west and east core edges, the lane channel with its four bands between them, where M6 (blue) carries the port wires over the macros, and the north strip.
 
@@ -68,6 +68,7 @@ It runs the reference model's tests, the lane, register-port and window write-po
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, extraction and ECO, fill and the final views, GDS |
 | `make views` | LEF abstract, Liberty at SS and FF checked against flat timing, SPEF, netlist and the SDC of both modes |
 | `make paths` | worst setup and hold of each path group in both modes |
+| `make picture` | the README's layout picture (runs/img/layout.png) from the final stage's full-size one |
 | `make signoff` | the whole build, the sign-off run (recorded in runs/signoff.csv) and the project's own checks |
 | `make own-checks` | the own checks alone: scan flush, four-state reset on the RTL and the netlist, SLVT share, unloaded cells, slice sites, clock report |
 | `make keys` | marks the outputs of a restored build folder as current for this checkout without running a stage; use it only on a build of the same sources |
