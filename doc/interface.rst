@@ -192,7 +192,7 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
      - W
      - [0] CLEAR_COUNTERS
      - 0
-     - writing 1 clears STALLS and WINDOW_DROPS in the core. Reads return 0.
+     - writing 1 clears STALLS, WINDOW_DROPS and RETIRE_STALLS in the core. Reads return 0.
    * - 0x0C
      - ERROR
      - R, W1C
@@ -223,8 +223,14 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
      - [0] SNAPSHOT_VALID, [1] RUNNING
      - 0
      - SNAPSHOT_VALID is set once a snapshot of the core has arrived since the last reset of either side. RUNNING is the core's flag that it has loaded the head pointer since its last reset.
+   * - 0x20
+     - RETIRE_STALLS
+     - R
+     - [31:0]
+     - 0
+     - core cycles in which ``tx_valid`` was high and ``tx_ready`` low, saturating (release 1.1; release 1.0 reads 0 here)
 
-ERROR, STALLS, WINDOW_DROPS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
+ERROR, STALLS, WINDOW_DROPS, RETIRE_STALLS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
 
 The core copies ENABLE, DEFAULT_TOPK and START_TOKEN from every configuration word it receives. CLEAR_COUNTERS and the ERROR clear mask are one-shot fields. A write sets them pending in the fabric domain. When the next configuration word is loaded, the pending bits move into that word and leave the pending field on the same edge, and the core acts on them once, when it receives that word. Bits written on that edge or later stay pending for the following word, so no clear is lost however closely writes follow each other.
 
@@ -257,6 +263,10 @@ Requests that meet
      - The full-slot drop applies first, and the row changes nothing.
    * - Counter event and CLEAR_COUNTERS in one core cycle
      - The clear wins, and the event of that cycle is not counted.
+   * - Receive stall and retire stall in one core cycle
+     - Both are counted, STALLS and RETIRE_STALLS each by one.
+   * - Counter at all ones and a further event
+     - The counter stays at 0xFFFFFFFF until it is cleared or reset.
    * - Error event and its ERROR clear in one core cycle
      - The event wins, and the bit stays set.
    * - ENABLE cleared in mid-row
