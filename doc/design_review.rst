@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure).
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure). The cases H1 to H6 came from reading release 1.0 as chip integration takes it, and from a clean rebuild of it on another machine. The cases E1 to E7 came from a review of the plan of the retire stall counter ECO (specification, Retire stall counter), made from that plan and the requirements before its RTL was written.
 
 Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Model checks are the two Murphi models of the Cantaloupe-CRE protocol models document, run by ``make model``.
 
@@ -139,3 +139,38 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - minor
      - ``make paths`` reports the worst setup at SS and hold at FF of each group in both modes from the views' extracted parasitics.
      - build/cre/reports/paths_*.rpt, excerpts in the record
+   * - E1
+     - The plan hung the new clock gate on the nearest leaf net of the ``clk`` tree. Most leaf nets lie behind another clock gate, so with the leaf of the STALLS gate, a cycle with a retire stall and no receive stall gives the new gate no edge and the count is lost. On an ungated leaf the new sinks would sit a gate and a buffer (about 54 ps) below the latest leaf, over the insertion and skew limits.
+     - serious
+     - The new gate takes its clock from the net that clocks the STALLS gate, an ungated branch, and its gated clock is buffered as the tree builder does. The net is listed among the frozen exceptions.
+     - ``retire_stalls`` run on the ECO netlist (gate simulation), equivalence, own clock report on the ECO database
+   * - E2
+     - Appending all 64 new ``clk`` flops to the chain whose end lies nearest makes that chain 879 flops long against 814, which breaks the scan balance target of two.
+     - serious
+     - The new flops are spliced into chains 0 to 6 by location, nine or ten to a chain, and chain 7 takes the 32 ``hclk`` flops.
+     - scan flush and chain lengths on the ECO database
+   * - E3
+     - Swapping the new flops as the release does puts 97 new scan enable pins on the port net, unbuffered and outside the tree that delays ``scan_en`` past each register's clock.
+     - serious
+     - New leaf buffers of at most 24 pins drive them from a branch of the scan enable tree.
+     - ``shift`` setup and hold at SS and FF in the ECO's sign-off
+   * - E4
+     - The frozen exceptions missed the nets that gain loads (``tx_ready``, ``tx_valid``), the chain links and the read data cone.
+     - serious
+     - Each is listed by name with its reason in the ECO's configuration.
+     - frozen check of the ECO's sign-off
+   * - E5
+     - "Changed cone" was not defined. Gate names differ between the two netlists, so a structural compare flags equal cones and can copy about 1,300 cells.
+     - minor
+     - The changed endpoints follow from the RTL change (new flops, the new gate's enable, ``ahb_hrdata``), and only their cones are copied.
+     - copied-cone count in the ECO log against the cells_added goal
+   * - E6
+     - "Decodes word 0x08" read as COMMAND's offset.
+     - minor
+     - The specification says offset 0x20 (word index 8).
+     - ``retire_stalls`` run: 0x08 reads 0 and 0x20 the count
+   * - E7
+     - The fabric unit test compares a 93-bit snapshot and expects 0 at 0x20, so the crossing of the new bits would go unchecked.
+     - minor
+     - The unit test compares all 125 bits, expects the count at 0x20, and runs its reset sweeps with retire stalls active.
+     - fabric unit test of the ECO

@@ -531,7 +531,7 @@ Retire stall counter (release 1.1)
 
 STALLS counts only receive-side stalls, so software cannot tell a slow retire consumer from a window wait. Release 1.1 adds RETIRE_STALLS at offset 0x20 (Cantaloupe-CRE interface, Registers), which counts the core cycles in which ``tx_valid`` is high and ``tx_ready`` low. It is built as a functional ECO on the final database of release 1.0, whose RTL and scripts stay as they are.
 
-The counter is a copy of the STALLS counter in ``cre_stats``, with its own clock gate, the same saturation and the same clear that wins over an event of its cycle. Its event is the port value of ``tx_valid`` and ``tx_ready``, so no count is taken while the core's reset holds ``tx_valid`` low. The count rides the existing status crossing as 32 more bits of the held status word, loaded by the same clock gate as the other counters, and is captured into a 32-bit snapshot register by the same snapshot gate. It therefore has the age bound and the reset behaviour of STALLS. The register port decodes word 0x08 for it. The change adds 96 flops (32 counter and 32 status-word flops on ``clk``, 32 snapshot flops on ``hclk``), one clock gate and about 150 gates of increment, saturation and read selection.
+The counter is a copy of the STALLS counter in ``cre_stats``, with its own clock gate, the same saturation and the same clear that wins over an event of its cycle. Its event is the port value of ``tx_valid`` and ``tx_ready``, so no count is taken while the core's reset holds ``tx_valid`` low. The count rides the existing status crossing as 32 more bits of the held status word, loaded by the same clock gate as the other counters, and is captured into a 32-bit snapshot register by the same snapshot gate. It therefore has the age bound and the reset behaviour of STALLS. The register port decodes offset 0x20 (word index 8) for it. The change adds 96 flops (32 counter and 32 status-word flops on ``clk``, 32 snapshot flops on ``hclk``), one clock gate and about 150 gates of increment, saturation and read selection.
 
 .. list-table:: RTL change
    :header-rows: 1
@@ -550,9 +550,9 @@ The counter is a copy of the STALLS counter in ``cre_stats``, with its own clock
 The ECO is a scripted stage on release 1.0's final database, with the RTL and testbench change kept as a patch in eco/ that make applies to a copy of the sources:
 
 #. Resynthesize the patched RTL with the release's synthesis script.
-#. Find the registers and outputs whose fan-in cone differs from the release's netlist, by register name, and copy each such cone from the new netlist into the database. Gates that then drive nothing are removed.
-#. Swap each new flop for its scan twin, and append the new flops to the scan chain of their own clock whose last flop lies nearest, ``clk`` flops to chains 0 to 6 and ``hclk`` flops to chain 7, so that no chain mixes clocks.
-#. Hang the new clock gate on the nearest leaf net of the ``clk`` tree, and buffer the gated clock nets that gain sinks until they meet the clock-path slew limit.
+#. Copy the cones of the changed endpoints from the new netlist into the database. The endpoints follow from the RTL change: the 96 new flops, the new clock gate's enable and the read data outputs ``ahb_hrdata``. A cone ends at registers, ports and macros, which are matched by name. Gates that then drive nothing are removed.
+#. Swap each new flop for its scan twin. Splice the 64 new ``clk`` flops into chains 0 to 6 by location, nine or ten to a chain, so that the chain lengths stay within two of each other, and the 32 ``hclk`` flops into chain 7, so that no chain mixes clocks. Drive the new scan enable pins from new leaf buffers of at most 24 pins on a branch of the scan enable tree.
+#. Take the new clock gate's clock from the net that clocks the STALLS gate, which is an ungated branch, because a leaf net can belong to another gate and would then miss events. Buffer its gated clock, and the gated clocks of the status-word and snapshot gates, which gain 32 sinks each, as the tree builder does, so that every clock pin meets the clock-path slew limit and the insertion and skew limits.
 #. Place only the new cells, with every start cell locked, route incrementally, repair setup, hold and slew on extracted wires, fill and stream the GDS.
 
-Ports, pins, pin order, outline, placement and the clock tree of release 1.0 are frozen. The exceptions are the removed cone gates, the new sinks and buffers on the three counter and crossing clock gates, and the resized cells of the repair, each listed by name pattern with its reason in the ECO's sign-off configuration. The ECO's own targets are at most 600 cells added, no start cell moved other than by a resize, and at most 2,000 nets rerouted. Equivalence is proved against the resynthesized patched RTL. The testbench checks the new register against its own count of retire stalls in every run, and a directed run checks counting, saturation, the clear against an event and each reset alone.
+Ports, pins, pin order, outline, placement and the clock tree of release 1.0 are frozen. The exceptions are listed by name pattern with their reasons in the ECO's sign-off configuration: the removed cone gates, the resized cells of the repair, the clock nets of the three gates and their new buffers, the new scan links and scan enable buffers, and the nets of ``tx_valid``, ``tx_ready`` and the read data that gain loads. The ECO's own targets are at most 600 cells added, no start cell moved other than by a resize, and at most 2,000 nets rerouted. Equivalence is proved against the resynthesized patched RTL. The testbench checks the new register against its own count of retire stalls in every run, and a directed run checks counting, saturation, the clear against an event and each reset alone.
