@@ -2,7 +2,7 @@
 
 Cantaloupe-CRE is the combine receive engine of an MoE accelerator's all-to-all: for one 64-element slice of the hidden dimension it multiplies each expert's row by its gate, adds it into the token's slot of a 32-token reorder window held in eight 128x64 register-file macros, and sends each token's sums as BF16 in token order once all of its top-k rows have arrived. It is built flat in ASAP7 at 900 MHz, from SystemVerilog to GDS, with OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after it.
 
-**Release 1.0** is commit 69c9550. `signoff run signoff/cre.toml --release` passed on it (SIGNOFF PASS, 31 checks, nothing open) with the build of a clean `make signoff` of commit 949b5bd, whose rtl/, constraints/, flow/, scripts and tests are those of the release, and which ended SIGNOFF PASS from an empty build folder. A clean `make signoff` of commit 93e6a23, which has the committed views, also ended SIGNOFF PASS with 30 checks, rebuilt among them (run record Release 1.0).
+**Release 1.0** is commit 69c9550. `signoff run signoff/cre.toml --release` passed on it (SIGNOFF PASS, 31 checks, nothing open) with the build of a clean `make signoff` of commit 949b5bd, whose rtl/, constraints/, flow/, scripts and tests are those of the release, and which ended SIGNOFF PASS from an empty build folder. A clean `make signoff` of commit 93e6a23, which has the committed views, also ended SIGNOFF PASS with 30 checks, rebuilt among them (run record Release 1.0). A clean `make signoff THREADS=8` of commit ae4142f on another machine reproduced every figure but ended SIGNOFF FAIL on rebuilt: its SS timing model listed the two timing groups of `scan_en` (against `hclk` and against `clk`) in the other order. The arcs were the same, but the model writer's order is not fixed, so release 1.0's committed views matched a rebuild only by chance. Release 1.1 writes every view in a fixed order.
 
 ![Routed block](runs/img/layout.png)
 
