@@ -38,7 +38,8 @@ EXTRACT_INPUTS   := $(COMMON_TCL) $(SCRIPTS)/extract.tcl
 ECO_INPUTS       := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/eco.tcl
 FINAL_INPUTS     := $(FUNC_SDC) $(COMMON_PD) $(SCRIPTS)/final.tcl
 GDS_INPUTS       := $(SCRIPTS)/gds.py
-VIEWS_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_PD) $(SCRIPTS)/views.tcl $(wildcard $(SCRIPTS)/views_*.tcl)
+VIEWS_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_PD) $(SCRIPTS)/views.tcl $(wildcard $(SCRIPTS)/views_*.tcl) \
+                    $(wildcard $(SCRIPTS)/views_*.py)
 PATHS_INPUTS     := $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_TCL) $(SCRIPTS)/paths.tcl
 
 # Stage keys
