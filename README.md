@@ -44,7 +44,6 @@ Open, each with its figure and reason:
 - Sign-off's DRC deck draws 36 of the die's 170 windows in a run. Draws with `--seed` 2, 3 and 4 passed on an earlier layout (commit 7c7ea87), not on this one, and their overlap was not counted.
 - The four-state checks and the scan flush are zero-delay simulations. The netlist four-state check judges the five control outputs only.
 - The timing models carry no OCV derate and one arc per output, so a chip timed on them reads inputs up to 28 ps and output holds up to 304 ps optimistic against flat timing (run record Timing models against flat timing).
-- The handed-over constraints source sign-off's sdc.tcl for `at_mean_arrival`.
 - The pipeline Murphi model is cut down to finish in about 150 s (Cantaloupe-CRE protocol models).
 
 RTL freeze: the RTL is frozen at commit 11fee22, whose rtl/ is the one built and signed off here. From that commit on, a change to rtl/ needs a reason from a report, a review finding or a failing test, written in its commit message and in runs/. The die outline at freeze is 96.66 x 161.46 um (15,607 um2), and the core 92.34 x 157.14 um (14,510 um2).
@@ -68,6 +67,7 @@ It runs the reference model's tests, the lane, register-port and window write-po
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, extraction and ECO, fill and the final views, GDS |
 | `make views` | LEF abstract, Liberty at SS and FF checked against flat timing, SPEF, netlist and the SDC of both modes |
 | `make paths` | worst setup and hold of each path group in both modes |
+| `make handoff` | times ports of every interface with the handed-over netlist, SPEF and constraints while /opt/signoff is hidden, against the project's constraints |
 | `make picture` | the README's layout picture (runs/img/layout.png) from the final stage's full-size one |
 | `make signoff` | the whole build, the sign-off run (recorded in runs/signoff.csv) and the project's own checks |
 | `make own-checks` | the own checks alone: scan flush, four-state reset on the RTL and the netlist, SLVT share, unloaded cells, slice sites, clock report |
