@@ -128,7 +128,8 @@ gds: $(BUILD)/final/cre_top.gds
 $(BUILD)/final/cre_top.gds: $(KEYS)/gds | $(BUILD)/final/cre_top.odb
 	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/8_gds.log
 
-# Hand-off views: abstract, timing models and parasitics at SS and FF, netlist, constraints
+# Hand-off views: abstract, late and early timing models and parasitics at SS and FF, netlist,
+# constraints of each mode and corner, and the models against flat timing, bare and derated
 views: $(BUILD)/views/cre_top.lef
 
 $(BUILD)/views/cre_top.lef: $(KEYS)/views | $(BUILD)/final/cre_top.odb
@@ -142,6 +143,8 @@ $(BUILD)/views/cre_top.lef: $(KEYS)/views | $(BUILD)/final/cre_top.odb
 	VIEW_MODE=shift VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_shift_ss.log
 	VIEW_MODE=shift VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_shift_ff.log
 	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
+	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(BUILD)/logs/8_views_derate_ss.log
+	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(BUILD)/logs/8_views_derate_ff.log
 
 # Worst paths by group from the views' extracted parasitics, each mode and corner in its own session
 PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/reports/paths_$(mode)_$(corner).rpt))

@@ -8,7 +8,7 @@ Figures in this document come from the release 1.0 run (clean sign-off of commit
 Views
 -----
 
-``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from the final database, and checks the timing models against flat timing. ``make gds`` builds the layout. Both run the earlier stages first when they are out of date. The abstract and the SS and FF timing models are also committed under views/ in the repository, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the ones that ``make views`` writes and fails when they differ, and in the release 1.0 run the three were equal.
+``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from the final database, and checks the timing models against flat timing. ``make gds`` builds the layout. Both run the earlier stages first when they are out of date. The abstract and the four timing models are also committed under views/ in the repository, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the ones that ``make views`` writes and fails when they differ.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +25,14 @@ Views
      - build/cre/views/cre_top.lef, views/cre_top.lef
      - ``make views``
      - outline, every port's pin shapes, supply pins, obstructions
-   * - Timing models
-     - build/cre/views/cre_top_ss.lib and cre_top_ff.lib, views/cre_top_ss.lib and cre_top_ff.lib
+   * - Late timing models
+     - build/cre/views/cre_top_ss.lib and cre_top_ff.lib, and the same names under views/
      - ``make views``
-     - boundary arcs and clock insertion delay at SS (0.63 V, 100 C) and FF
+     - boundary arcs from the latest paths and the clock insertion delay, at SS (0.63 V, 100 C) and FF
+   * - Early timing models
+     - build/cre/views/cre_top_ss_early.lib and cre_top_ff_early.lib, and the same names under views/
+     - ``make views``
+     - the same arcs with each clock-to-output delay taken from the earliest path
    * - Parasitics
      - build/cre/views/cre_top_ss.spef and cre_top_ff.spef
      - ``make views``
@@ -37,68 +41,115 @@ Views
      - build/cre/views/cre_top.v
      - ``make views``
      - the routed netlist without tap, fill and decap cells
-   * - Functional constraints
-     - build/cre/views/cre_top_func.sdc
+   * - Constraints
+     - build/cre/views/cre_top_func_ss.sdc, cre_top_func_ff.sdc, cre_top_shift_ss.sdc and cre_top_shift_ff.sdc
      - ``make views``
-     - a copy of constraints/cre_func.sdc
-   * - Shift constraints
-     - build/cre/views/cre_top_shift.sdc
-     - ``make views``
-     - a copy of constraints/cre_shift.sdc, scan shift at 200 MHz
+     - the constraints of each mode, with the reference pin of every port delay written out for the corner
    * - Model check
      - build/cre/views/compare_ss.rpt and compare_ff.rpt
      - ``make views``
-     - the models' arcs beside flat timing of the same database
+     - every interface arc of the models beside nominal flat timing of the same database
+   * - Derate check
+     - build/cre/views/derate_ss.rpt and derate_ff.rpt
+     - ``make views``
+     - the models with the chip-level derates below beside flat timing with the block's on-chip variation
 
 Load the views as follows:
 
 * To place the block, read the kit's technology LEF and then cre_top.lef. The abstract obstructs M1 to M9 over the whole block, so reach each pin on its layer from outside the block.
-* To time the chip with the block as a cell, read cre_top_ss.lib or cre_top_ff.lib beside the kit's libraries of the same corner.
+* To time the chip with the block as a cell, read the late model of a corner as the maximum library and the early model as the minimum library, beside the kit's libraries of the same corner. In OpenSTA this is ``read_liberty -max cre_top_ss.lib`` and ``read_liberty -min cre_top_ss_early.lib``. Time with propagated clocks, because with ideal clocks OpenSTA takes the model's insertion delay off every arc.
 * To time the paths across the block's edge flat, read cre_top.v with the kit's libraries and the macro's Liberty, and read the SPEF of the corner with ``read_spef -path`` for each instance.
-* To time the block alone, read its constraints on the routed netlist with ``::clock_tree_built`` set to 1, so that the clocks are propagated. Both files source the sign-off tool's sdc.tcl (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which picks the register nearest the mean clock arrival as the reference pin of each port delay.
+* To time the block alone, read the constraints of the mode and corner on the routed netlist with ``::clock_tree_built`` set to 1, so that the clocks are propagated. They need nothing beyond the views and the kit.
 * To stream out the chip, merge cre_top.gds. The kit ships no layout for the window macros, so they are empty cells in the GDS.
 
-Each timing model and each SPEF is written in an OpenROAD session of its own, with only that corner's libraries loaded. With both corners in one session, the fast model would get the slow corner's clock-to-output times. A last session writes the abstract, netlist and constraints and then checks the views against the database. It stops the build unless the following hold:
+Each timing model and each SPEF is written in an OpenROAD session of its own, with only that corner's libraries loaded. With both corners in one session, the fast model would get the slow corner's clock-to-output times. The constraints are written in a session for each mode and corner. A last session writes the abstract and the netlist and then checks the views against the database. It stops the build unless the following hold:
 
 * Each port has a pin in the abstract with the direction, use, layer and shapes of the database, the outline matches, and the routing layers from M1 to M9 are obstructed over the whole block.
-* Each timing model reads in OpenSTA and has the block's ports and no others. An input that reaches a register has a setup arc and an output driven from a register a clock-to-output arc, from ``clk`` or ``hclk``, and both clocks have their insertion delay.
+* Each of the four timing models reads in OpenSTA and has the block's ports and no others. An input that reaches a register has a setup arc and an output driven from a register a clock-to-output arc, from ``clk`` or ``hclk``, and both clocks have their insertion delay.
 * The SPEF holds all routed nets, and each driver with a load is annotated.
 * The netlist holds no tap, fill or decap cell.
 
-The logs are build/cre/logs/8_views_ss.log, 8_views_ff.log, 8_views_compare_ss.log, 8_views_compare_ff.log and 8_views.log. The corner logs also report the clock latency, skew and worst slack that each model rests on.
+The logs are build/cre/logs/8_views_*.log. The corner logs also report the clock latency, skew and worst slack that each model rests on.
 
-Note the following when you time the chip with the models:
+Timing models
+~~~~~~~~~~~~~
 
-* The arcs carry neither the on-chip variation derate nor the clock uncertainty of the block's constraints. The chip's derate covers the block's clock-to-output arcs, but not its setup and hold constraints. For sign-off of the paths across the block's edge, time the chip flat.
-* The models are written without a driving cell on the clock ports. OpenSTA otherwise counts the port's driver into each arc (about 25 ps on ``clk``), although the chip's tree already provides that stage.
-* ``scan_en`` keeps its arcs, although the functional constraints hold it low, so that the same models serve for timing shift. Its setup constraint is long, because it reaches all scan flops and clock gates.
-* ``rst_n`` and ``hresetn`` have setup arcs only.
-* The inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:24]``, ``rx_hdr_data[31:28]``) have no arcs, and neither has ``ahb_hresp``, which is tied to OKAY.
-* Each output has one clock-to-output arc, from the slow path through the block, which serves as both its maximum and its minimum. The minimum is therefore far later than the fastest path, so hold at the chip's inputs that the block drives is optimistic.
-* ``VDD`` and ``VSS`` appear as plain input pins without arcs. Leave them unconnected in the netlist.
-* ASAP7 has one set of extraction rules, so the SS and FF SPEF files carry the same parasitics. The SPEF uses a name map, and a driver whose net has no load has no wire and is not annotated.
+The late model is written by OpenSTA's ``write_timing_model`` from flat timing without derates, with no driving cell on the clock ports and no load on the outputs. Each output table is indexed by the total capacitance on the pin, and the timer adds the model pin's own capacitance (the port net inside the block) to your load. The writer lists the timing groups of a pin in an order that can change from run to run (it did between four and eight threads), so flow/scripts/views_order.py then sorts every group list of the model and of the abstract (pins by name, the timing groups of a pin by related pin and timing type, shapes by layer and position). Two runs with two and four threads give byte-identical files.
 
-The model check times a sample of ports flat on the final database with the SPEF of the corner and the block's constraints, and sets the arcs of the model beside it. In the release 1.0 run the models give the following against flat timing. Each figure is the model's value less the flat one, and every figure in the table makes the model optimistic.
+The writer gives each output one arc, from its latest path, and the timer uses that arc for the minimum delay too. The early model therefore replaces the four tables of every output arc with the earliest arrival and its slew, timed flat without derates at each load of the table (the outside load is the table index less the pin's own capacitance). Below that capacitance, which no load of yours reaches, the early tables follow the slope of the late ones. The input setup and hold arcs and the insertion delays are the same in both models, and the hold arcs already come from the earliest data path against the latest clock.
 
-.. list-table:: Timing models against flat timing, release 1.0 run
+The model check times every interface arc flat on the final database with the SPEF of the corner and the models' constraints at the functional 4 fF, without derates: setup and hold of every ``rx_``, ``tx_``, ``ahb_`` and ``scan_`` input (``scan_en`` against each clock in turn), the maximum and minimum clock-to-output delay of every output, and the insertion delay of both clocks, each for a rise and a fall. The reset inputs are bounded by ``set_max_delay`` alone and are left out. Setup, hold and the maximum come from the late model and the minimum from the early one. The check stops the build when any arc is more than 3 ps optimistic, that is, asks less of the chip than flat timing. The worst figures of ``make views`` on the release 1.0 database are as follows (positive where the model is optimistic).
+
+.. list-table:: Timing models against nominal flat timing, worst optimism over 1,572 arcs at each corner
    :header-rows: 1
 
    * - Arcs
      - SS (ps)
      - FF (ps)
-   * - input setup and hold
-     - -7.7 to -27.7
-     - -5.3 to -16.8
-   * - output clock to output, maximum
-     - -14.7 to -31.9
-     - -8.9 to -19.9
-   * - output clock to output, minimum
-     - +28.5 to +303.6
-     - +17.1 to +171.2
+   * - input setup and hold, every group and both clocks
+     - +0.00
+     - +0.00
+   * - clock to output, maximum
+     - +1.21 (``tx_data[40]``)
+     - +1.06 (``tx_data[35]``)
+   * - clock to output, minimum
+     - -0.00
+     - -0.00
+   * - insertion delay of ``clk`` and ``hclk``
+     - +0.00
+     - +0.00
 
-Without the derates flat timing matches the models within 1.2 ps on every arc except the output minimum, so the differences in the first two rows come from the block's 5% on-chip variation derate. The largest output minimum difference is on ``ahb_hrdata``, whose fastest path is less than half its slowest. The reports are build/cre/views/compare_ss.rpt and compare_ff.rpt.
+The 1.2 ps on the maximum lies on ``tx_data``, whose port nets carry up to 5 fF that the model holds as a lumped pin capacitance. The early model lies up to 0.15 ps below flat timing (pessimistic for hold). With the release 1.0 models, whose one arc per output served as the minimum too, the same check gave up to +321.0 ps on the minimum at SS (``ahb_hrdata[4]``) and +183.2 ps at FF, and stopped.
 
-No transistor-level netlist for the chip's LVS is among the views.
+Note the following when you time the chip with the models:
+
+* The arcs carry neither the on-chip variation derate nor the clock uncertainty of the block's constraints. Apply the derates of the next section.
+* The models are written without a driving cell on the clock ports, because OpenSTA would otherwise count the port's driver into each arc (about 25 ps on ``clk``), although the chip's tree already provides that stage. Their output tables have no clock slew index.
+* ``scan_en`` keeps its arcs, although the functional constraints hold it low, so that the same models serve for timing shift. Its setup constraint is long, because it reaches all scan flops and clock gates.
+* ``rst_n`` and ``hresetn`` have setup arcs only.
+* The inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:24]``, ``rx_hdr_data[31:28]``) have no arcs, and neither has ``ahb_hresp``, which is tied to OKAY.
+* ``VDD`` and ``VSS`` appear as plain input pins without arcs. Leave them unconnected in the netlist.
+* ASAP7 has one set of extraction rules, so the SS and FF SPEF files carry the same parasitics. The SPEF uses a name map, and a driver whose net has no load has no wire and is not annotated.
+
+On-chip variation at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the block with 5% derates, early and late, on every cell and net. To reproduce them on the models, derate the instance's delay arcs and add a margin to its setup and hold checks:
+
+.. code-block:: tcl
+
+   set_timing_derate -late 1.05 -cell_delay [get_cells u_cre]
+   set_timing_derate -early 0.95 -cell_delay [get_cells u_cre]
+   set_clock_uncertainty -setup [expr {$clk_setup + 28}] [get_pins u_cre/clk]
+   set_clock_uncertainty -hold [expr {$clk_hold + 25}] [get_pins u_cre/clk]
+   set_clock_uncertainty -setup [expr {$hclk_setup + 13}] [get_pins u_cre/hclk]
+   set_clock_uncertainty -hold [expr {$hclk_hold + 16}] [get_pins u_cre/hclk]
+
+The margins are those of SS. At FF they are 18 ps (``clk`` setup and hold), 9 ps (``hclk`` setup) and 10 ps (``hclk`` hold). A derate cannot serve for the checks, because the variation adds 5% of the clock and data paths inside the block, which the check's value does not carry (``rx_data[0]`` needs -16.2 ps of setup nominally and +3.9 ps with the derates at SS). Each margin is the largest such addition over the clock's inputs, rounded up to the picosecond, so most inputs are timed up to 13 ps pessimistic. In OpenSTA a pin's clock uncertainty replaces that of its clock, so add your own uncertainty to it as above.
+
+The derate check of ``make views`` reads the two models of each corner as one instance in a chip of its own ports, applies these derates and margins with propagated clocks, and sets every arc beside flat timing with the block's derates (common path pessimism left out, since the model cannot carry it). It stops the build when an arc is more than 3 ps optimistic. On the release 1.0 database no clock-to-output delay was more than 1.27 ps optimistic at SS (``tx_data[40]``, most of it the model's own 1.2 ps) or 1.11 ps at FF, and the checks were 0.1 to 12.9 ps pessimistic at SS and 0.0 to 8.1 ps at FF. With the release 1.0 models the same check found the minimum of ``ahb_hrdata[4]`` 304.9 ps optimistic at SS.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints count the port budgets from the mean clock arrival at the registers through the sign-off tool's ``at_mean_arrival``, which names the register clock pin nearest the mean as the reference pin of each port delay. The views stage reads them in a session for each mode and corner, as sign-off does, and writes them with that pin in place of the procedure. The pin differs between the corners, so each corner has a file of its own:
+
+.. list-table:: Reference pins, both modes
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` ports
+     - ``hclk`` ports
+   * - SS
+     - ``u_retire/gen_entry[5].data[63]$_DFF_P_/CLK``
+     - ``u_cdc/snapshot_window_drops[2]$_SDFF_PP0_/CLK``
+   * - FF
+     - ``gen_lane[3].u_scale/out_product[27]$_SDFF_PP1_/CLK``
+     - ``u_cdc/snapshot_window_drops[25]$_SDFF_PP0_/CLK``
+
+The session stops when a ``source`` line or a call of the tool's procedures is left in the file. The project's own constraints in constraints/ keep sourcing the tool, so that they follow the layout. A new layout can move the reference pins, so take the files of the build that you integrate.
+
+The hand-off check (tests/handoff/run.sh) times 19 ports of all four interfaces in both modes at SS and FF, once with the project's constraints on the final database and once with the handed-over constraints on the netlist and SPEF alone, in a mount namespace in which /opt/signoff is empty. On the release 1.0 database all 152 setup and hold slacks were equal to 0.1 ps. Read with the SS file at FF, the ports moved by up to 1.13 ps, which is why the files are kept apart.
 
 Pins
 ----
@@ -414,5 +465,4 @@ The block passed sign-off and the project's own checks in the release 1.0 run, a
 * Sign-off's DRC deck draws 36 of the die's 170 windows in a run, and the release 1.0 layout was checked in that one draw, so its other 134 windows have not been checked.
 * The scan flush simulation through every chain and the four-state reset checks, on the RTL and on the final netlist, run without cell delays.
 * The protocol model of the pipeline is cut down to finish in about 150 s. It sends tokens in order with each token's rows back to back, sends at most one row for a full slot and no row outside the window, and models neither a change of ENABLE nor a reset (Cantaloupe-CRE protocol models).
-* The timing models carry no on-chip variation derate and one arc per output. Against flat timing they are up to 27.7 ps optimistic on the inputs and 31.9 ps on the outputs' maximum at SS, and up to 303.6 ps optimistic on output hold (see Views). Time the paths across the block's edge flat for sign-off.
-* The handed-over constraints source the sign-off tool's sdc.tcl (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not among the views, so they read only where that tool is installed.
+* The timing models carry nominal delays. The derates and margins of On-chip variation at the chip reproduce the block's 5% within 1.3 ps on the delays and pessimistically on the checks, which was shown on a chip of one instance, not on a chip netlist. The models have no clock slew index and carry no common path pessimism removal, so time the paths across the block's edge flat where their margin is small.

@@ -141,6 +141,10 @@ if {$corner ne ""} {
   # Fix the order of its groups
   # The writer lists the timing groups of a pin in an order that can change with the thread count.
   puts [exec python3 flow/scripts/views_order.py $library]
+  puts "Late model written at [expr {[clock seconds] - $start}] s"
+
+  # Write the early model
+  source [file join [file dirname [info script]] views_early.tcl]
   puts "Views of the $corner corner written in [expr {[clock seconds] - $start}] s"
   exit
 }
@@ -325,9 +329,9 @@ foreach bterm [$block getBTerms] {
 puts "Ports that reach no register: unread inputs $unread, constant outputs $constant"
 
 # Read each timing model in OpenSTA and check its ports and arcs against the block
-foreach corner {ss ff} {
+foreach corner {ss ss_early ff ff_early} {
   set library $views/${top}_$corner.lib
-  if {![file exists $library]} { error "$library not found: run the $corner session first" }
+  if {![file exists $library]} { error "$library not found: run the [string range $corner 0 1] session first" }
   read_liberty $library
   set cell [get_lib_cells ${top}_$corner/$top]
   if {$cell eq ""} { error "$library has no cell $top" }

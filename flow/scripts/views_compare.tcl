@@ -1,4 +1,4 @@
-# Timing model against flat timing
+# Timing models against flat timing
 
 source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
@@ -7,20 +7,13 @@ set views $build/views
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ni {ss ff}} { error "VIEW_CORNER is '$corner', not ss or ff" }
 
-# Arcs to compare: inputs with their clock, outputs with their clock
-set inputs {
-  rx_hdr_valid clk  rx_data_valid clk  {rx_data[0]} clk  tx_ready clk
-  ahb_hsel hclk  {ahb_hwdata[0]} hclk  {scan_in[0]} clk  {scan_in[7]} hclk
-}
-set outputs {
-  rx_hdr_ready clk  rx_data_ready clk  tx_valid clk  {tx_data[0]} clk
-  {ahb_hrdata[0]} hclk  {scan_out[0]} clk  {scan_out[7]} hclk
-}
+# Largest optimism allowed on any compared arc (ps)
+set bound 3.0
 
 # Load the final database with the corner's cell views and the model's parasitics
 read_db $build/final/cre_top.odb
 set top [[ord::get_db_block] getName]
-puts "Comparing the $corner model of $top with flat timing"
+puts "Comparing the $corner models of $top with flat timing"
 source $platform/liberty_suppressions.tcl
 define_corners $corner
 set code [string toupper $corner]
@@ -65,14 +58,17 @@ puts -nonewline $messages
 set bad [regexp -all -line {^.*\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages]
 if {$bad} { error "$sdc: $bad warnings while reading" }
 unset_case_analysis [get_ports scan_en]
+suppress_message STA 1010
 puts "Constraints read at [expr {[clock seconds] - $start}] s, outputs loaded with $load fF"
 
-# Read the model's text
-set library $views/${top}_$corner.lib
-if {![file exists $library]} { error "$library not found: run views.tcl with VIEW_CORNER=$corner first" }
-set in [open $library]
-set model [read $in]
-close $in
+# Read the models' text: the late one for setup and maximum delays, the early one for hold and minimum delays
+foreach kind {late early} suffix {"" _early} {
+  set library($kind) $views/${top}_$corner$suffix.lib
+  if {![file exists $library($kind)]} { error "$library($kind) not found: run views.tcl with VIEW_CORNER=$corner first" }
+  set in [open $library($kind)]
+  set model($kind) [read $in]
+  close $in
+}
 
 # Index of the brace that closes the group opened at the given index
 proc group_end {text open} {
@@ -87,17 +83,21 @@ proc group_end {text open} {
   error "unbalanced braces after character $open"
 }
 
-# Text of a pin group of the model, or an empty string
-proc model_pin {name} {
-  set first [string first "pin(\"$name\") \{" $::model]
-  if {$first < 0} { return "" }
-  set open [string first "\{" $::model $first]
-  return [string range $::model $first [group_end $::model $open]]
+# Pin groups of a model by port name
+proc model_pins {text} {
+  set pins {}
+  foreach {whole name} [regexp -all -indices -inline {pin\("([^"]+)"\) \{} $text] {
+    set open [lindex $whole 1]
+    dict set pins [string range $text {*}$name] [string range $text [lindex $whole 0] [group_end $text $open]]
+  }
+  return $pins
 }
+foreach kind {late early} { set pins($kind) [model_pins $model($kind)] }
 
-# Value of one arc of the model at the given load, or an empty string where the arc is missing
-proc model_value {port related type table load} {
-  set pin [model_pin $port]
+# Value of one arc of a model at the given load, or an empty string where the arc is missing
+proc model_value {kind port related type table load} {
+  if {![dict exists $::pins($kind) $port]} { return "" }
+  set pin [dict get $::pins($kind) $port]
   foreach {match} [regexp -all -indices -inline {timing\(\) \{} $pin] {
     set open [lindex $match 1]
     set timing [string range $pin [lindex $match 0] [group_end $pin $open]]
@@ -125,7 +125,7 @@ proc model_value {port related type table load} {
 
 # Outside load that the model's output adds its own pin capacitance to
 proc model_load {port} {
-  if {![regexp {capacitance : ([0-9.]+);} [model_pin $port] -> capacitance]} {
+  if {![regexp {capacitance : ([0-9.]+);} [dict get $::pins(late) $port] -> capacitance]} {
     error "$port: no capacitance in the model"
   }
   return [expr {$::load + $capacitance}]
@@ -151,7 +151,7 @@ proc report_field {text words column} {
 }
 
 # Setup or hold time at an input port, counted from the clock edge at the clock port as the model counts it.
-# Common path pessimism is left out of both, since the model cannot carry it.
+# Common path pessimism is left out, since the model cannot carry it.
 proc flat_input {port clock edge side} {
   set text [path_report -${edge}_from [get_ports $port] -to [get_clocks $clock] -path_delay $side]
   if {![regexp -line "^Startpoint: [string map {[ \\[ ] \\]} $port] " $text]} { error "no flat path from $port to $clock:\n$text" }
@@ -186,84 +186,136 @@ proc flat_insertion {clock} {
   return [dict create rise [lrange $latencies 1 2] fall [lrange $latencies 4 5]]
 }
 
-# Collect the flat figures of every arc, first with the constraints' derates, then without
-set rows {}
-foreach {port clock} $inputs {
-  foreach check {setup hold} side {max min} {
-    foreach edge {rise fall} {
-      lappend rows [list "$port $check" $edge $port $clock ${check}_rising ${edge}_constraint "" input $side]
-    }
+# Port group of a port name
+proc port_group {port} {
+  foreach prefix {rx_ tx_ ahb_ scan_} {
+    if {[string match $prefix* $port]} { return $prefix }
   }
+  return ""
 }
-foreach {port clock} $outputs {
-  foreach bound {max min} {
-    foreach edge {rise fall} {
-      lappend rows [list "$port clock to output $bound" $edge $port $clock rising_edge cell_$edge [model_load $port] output $bound]
+
+# List every arc of the models on the interface ports: setup and hold of each input, the clock-to-output
+# delay of each output, and the insertion of both clocks. The reset inputs are bounded by
+# set_max_delay alone, so their arcs are left out.
+set rows {}
+dict for {port text} $pins(late) {
+  if {[port_group $port] eq ""} continue
+  set direction [expr {[regexp {direction : output;} $text] ? "output" : "input"}]
+  foreach {match related type} [regexp -all -inline {related_pin : "(\w+)";\s*timing_type : (\w+);} $text] {
+    if {$direction eq "input"} {
+      set check [lindex [split $type _] 0]
+      set which [expr {$check eq "setup" ? "late" : "early"}]
+      set side [expr {$check eq "setup" ? "max" : "min"}]
+      foreach edge {rise fall} {
+        lappend rows [list input $port $related $check $edge $which $type ${edge}_constraint "" $side]
+      }
+    } else {
+      foreach side {max min} which {late early} {
+        foreach edge {rise fall} {
+          lappend rows [list output $port $related $side $edge $which $type cell_$edge [model_load $port] $side]
+        }
+      }
     }
   }
 }
 foreach clock {clk hclk} {
-  foreach bound {min max} {
+  foreach side {max min} which {late early} {
     foreach edge {rise fall} {
-      lappend rows [list "$clock insertion $bound" $edge $clock "" ${bound}_clock_tree_path cell_$edge "" insertion $bound]
+      lappend rows [list insertion $clock "" $side $edge $which ${side}_clock_tree_path cell_$edge "" $side]
     }
   }
 }
+puts "Comparing [llength $rows] arc values at [expr {[clock seconds] - $start}] s"
 
+# Time each arc flat, first with the constraints' derates, then without them (nominal).
+# scan_en has no input delay in the functional constraints, so it gets one of 0 for each clock in turn.
+set scan_en [get_ports scan_en]
 foreach pass {derated nominal} {
   if {$pass eq "nominal"} { unset_timing_derate }
   set insertion {}
   foreach clock {clk hclk} { dict set insertion $clock [flat_insertion $clock] }
-  foreach row $rows {
-    lassign $row label edge port clock type table model_load kind side
-    switch $kind {
-      input { dict set flat $pass $label $edge [flat_input $port $clock $edge $side] }
-      output { dict set flat $pass $label $edge [flat_output $port $clock $edge $side] }
-      insertion { dict set flat $pass $label $edge [lindex [dict get $insertion $port $edge] [expr {$side eq "max"}]] }
+  foreach clock {clk hclk} {
+    set_input_delay 0 -clock $clock $scan_en
+    foreach row $rows {
+      lassign $row kind port related check edge
+      if {$port eq "scan_en" && $related ne $clock} continue
+      if {$port ne "scan_en" && $clock eq "hclk"} continue
+      switch $kind {
+        input { dict set flat $pass $row [flat_input $port $related $edge [lindex $row end]] }
+        output { dict set flat $pass $row [flat_output $port $related $edge $check] }
+        insertion { dict set flat $pass $row [lindex [dict get $insertion $port $edge] [expr {$check eq "max"}]] }
+      }
     }
+    unset_input_delay -clock $clock $scan_en
   }
   puts "Flat timing $pass read at [expr {[clock seconds] - $start}] s"
 }
 
-# Write the table, model minus flat
+# Optimism of the model, in ps: how much less it asks of the chip than the nominal flat timing
+proc optimism {kind check model flat} {
+  if {$kind eq "input" || $check eq "max"} { return [expr {$flat - $model}] }
+  return [expr {$model - $flat}]
+}
+
+# Write the table and the flat figures, and collect the worst optimism of each group
 set lines {}
-lappend lines "Timing model $library against flat timing of $build/final/cre_top.odb"
+lappend lines "Timing models $library(late) (setup, maximum) and $library(early) (hold, minimum)"
+lappend lines "against flat timing of $build/final/cre_top.odb"
 lappend lines "Corner $corner, parasitics $spef, constraints $sdc ($load fF on the outputs)"
-lappend lines "Times are in ps from the clock edge at the clock port. Flat is timed with the constraints' derates, nominal without them."
-lappend lines "The model's output tables are read at $load fF plus the model pin's own capacitance, as the timer loads them."
+lappend lines "Times are in ps from the clock edge at the clock port. Nominal flat timing has no derate, and the derated one"
+lappend lines "has the constraints' on-chip variation. The output tables are read at $load fF plus the model pin's own capacitance."
+lappend lines "Optimism is how much less the model asks of the chip than nominal flat timing. The bound is $bound ps."
 lappend lines ""
-lappend lines [format "%-36s %-4s %9s %9s %8s %9s %8s" Arc Edge Model Flat Diff Nominal Diff]
+lappend lines [format "%-22s %-5s %-6s %-4s %9s %9s %9s %9s" Port Clock Arc Edge Model Nominal Optimism Derated]
+set figures [open $reports/views_flat_$corner.tsv w]
+puts $figures "kind\tport\tclock\tarc\tedge\tmodel\tnominal\tderated"
 set missing {}
-set largest [dict create derated 0.0 nominal 0.0]
+set worst {}
+set over 0
 foreach row $rows {
-  lassign $row label edge port clock type table model_load kind side
-  set value [model_value $port $clock $type $table [expr {$model_load eq "" ? 0 : $model_load}]]
-  set derated [dict get $flat derated $label $edge]
-  set nominal [dict get $flat nominal $label $edge]
+  lassign $row kind port related check edge which type table model_load side
+  set value [model_value $which $port $related $type $table [expr {$model_load eq "" ? 0 : $model_load}]]
+  set nominal [dict get $flat nominal $row]
+  set derated [dict get $flat derated $row]
+  set name [expr {$kind eq "insertion" ? "$port insertion" : $port}]
   if {$value eq ""} {
-    lappend missing "$port: $table of $type[expr {$clock eq "" ? "" : " from $clock"}]"
-    lappend lines [format "%-36s %-4s %9s %9.2f %8s %9.2f %8s" $label $edge missing $derated "" $nominal ""]
+    lappend missing "$port: $table of $type[expr {$related eq "" ? "" : " from $related"}] in the $which model"
+    lappend lines [format "%-22s %-5s %-6s %-4s %9s %9.2f %9s %9.2f" $name $related $check $edge missing $nominal "" $derated]
     continue
   }
-  lappend lines [format "%-36s %-4s %9.2f %9.2f %+8.2f %9.2f %+8.2f" $label $edge $value $derated [expr {$value - $derated}] \
-    $nominal [expr {$value - $nominal}]]
-  if {$kind ne "output" || $side eq "max"} {
-    foreach pass {derated nominal} figure [list $derated $nominal] {
-      dict set largest $pass [expr {max([dict get $largest $pass], abs($value - $figure))}]
-    }
+  set excess [optimism $kind $check $value $nominal]
+  lappend lines [format "%-22s %-5s %-6s %-4s %9.2f %9.2f %+9.2f %9.2f" $name $related $check $edge $value $nominal $excess $derated]
+  puts $figures [join [list $kind $port $related $check $edge [format %.4f $value] [format %.4f $nominal] [format %.4f $derated]] \t]
+  if {$excess > $bound} { incr over }
+
+  # Group by interface, direction, clock and arc
+  set group [expr {$kind eq "insertion" ? "$port insertion" : "[port_group $port] [expr {$kind eq "input" ? "in" : "out"}] $related"}]
+  set key [list $group $check]
+  if {![dict exists $worst $key] || $excess > [lindex [dict get $worst $key] 0]} {
+    dict set worst $key [list $excess "$port $edge"]
   }
+  dict lappend spread $key $excess
 }
+close $figures
+
 lappend lines ""
-lappend lines [format "Largest difference without the output minimum rows: %.2f ps against flat, %.2f ps against nominal" \
-  [dict get $largest derated] [dict get $largest nominal]]
+lappend lines "Worst optimism by group (ps, positive where the model is optimistic)"
+lappend lines [format "%-22s %-6s %6s %9s %9s  %s" Group Arc Arcs Least Worst "Worst arc"]
+foreach key [lsort [dict keys $worst]] {
+  lassign $key group check
+  set values [dict get $spread $key]
+  lassign [dict get $worst $key] excess arc
+  lappend lines [format "%-22s %-6s %6d %+9.2f %+9.2f  %s" $group $check [llength $values] [tcl::mathfunc::min {*}$values] $excess $arc]
+}
 set report $views/compare_$corner.rpt
 set out [open $report w]
 puts $out [join $lines \n]
 close $out
-puts [join $lines \n]
+puts [join [lrange $lines end-[dict size $worst] end] \n]
 
 if {[llength $missing]} {
-  puts "Missing from the model:\n  [join $missing "\n  "]"
-  error "$library lacks [llength $missing] of the [llength $rows] arc values compared"
+  puts "Missing from the models:\n  [join [lrange $missing 0 19] "\n  "]"
+  error "the models lack [llength $missing] of the [llength $rows] arc values compared"
 }
-puts "Comparison written to $report in [expr {[clock seconds] - $start}] s"
+if {$over} { error "$over of [llength $rows] arcs are optimistic by more than $bound ps, see $report" }
+puts "Comparison of [llength $rows] arcs written to $report in [expr {[clock seconds] - $start}] s"
