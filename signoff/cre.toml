@@ -187,11 +187,15 @@ patch = "tests/faults/wen_stuck_bank0_macro0.patch"
 command = "bash tests/write_ports/run.sh"
 says = "write_ports: FAIL"
 
-# Hand-off views, committed with the release and rebuilt by make views
+# Hand-off views of release 1.0, committed and rebuilt by make views
 [[rebuilt]]
-committed = "views/cre_top.lef"
+committed = "views/release-1.0/cre_top.lef"
 built = "$build/views/cre_top.lef"
 
 [[rebuilt]]
-committed = "views/cre_top_*.lib"
+committed = "views/release-1.0/cre_top_*.lib"
 built = "$build/views/cre_top_*.lib"
+
+[[rebuilt]]
+committed = "views/release-1.0/cre_top_*.sdc"
+built = "$build/views/cre_top_*_*.sdc"
