@@ -22,6 +22,6 @@ Every draw passed, with no marker outside the rules that stock blocks break (12,
      - 123 of 170
      - 47
 
-The 47 windows that no draw reached are listed at the end of runs/drc_windows.txt. Of them, 31 are in the outer columns 0 and 9 from the south edge to line 14 or 15, and 14 in columns 1 and 8, which lie over the eight window macros and their 7.1 um halos. These windows hold no standard cells, the macros are black boxes that the deck takes as their LEF pins, and their only wires are the M6 and M7 wires that cross the macros and the macro pin connections, so the draw's weight rarely picks them. The rest are two windows at the die's south edge (columns 0 and 3 of line 0). The seeds 2, 3 and 4 of an earlier layout (commit 7c7ea87) are not counted here.
+The 47 windows that no draw reached are listed at the end of runs/drc_windows.txt. Of them, 30 are in the outer columns 0 and 9 from the south edge to line 14, and 16 in columns 1 and 8, which lie over the eight window macros and their 7.1 um halos. These windows hold no standard cells, the macros are black boxes that the deck takes as their LEF pins, and their only wires are the M6 and M7 wires that cross the macros and the macro pin connections, so the draw's weight rarely picks them. The last one is at the die's south edge (column 3 of line 0), a logic window that the draws missed by chance. The seeds 2, 3 and 4 of an earlier layout (commit 7c7ea87) are not counted here.
 
 Not run: a DRC of the whole die in one piece. The ECO of release 1.1 changes only the cells and wires of its patch; its own sign-off draws its windows again.
