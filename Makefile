@@ -128,23 +128,28 @@ gds: $(BUILD)/final/cre_top.gds
 $(BUILD)/final/cre_top.gds: $(KEYS)/gds | $(BUILD)/final/cre_top.odb
 	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(BUILD)/logs/8_gds.log
 
+# Views of the final database under build folder $(1), each corner, mode and check in a session of its own
+define write_views
+	mkdir -p $(1)/views $(1)/logs
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(1)/logs/8_views_ss.log
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(1)/logs/8_views_compare_ss.log
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(1)/logs/8_views_ff.log
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(1)/logs/8_views_compare_ff.log
+	BUILD=$(1) DB=$(1)/db VIEW_MODE=func VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(1)/logs/8_views_sdc_func_ss.log
+	BUILD=$(1) DB=$(1)/db VIEW_MODE=func VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(1)/logs/8_views_sdc_func_ff.log
+	BUILD=$(1) DB=$(1)/db VIEW_MODE=shift VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(1)/logs/8_views_sdc_shift_ss.log
+	BUILD=$(1) DB=$(1)/db VIEW_MODE=shift VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(1)/logs/8_views_sdc_shift_ff.log
+	BUILD=$(1) DB=$(1)/db $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(1)/logs/8_views.log
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(1)/logs/8_views_derate_ss.log
+	BUILD=$(1) DB=$(1)/db VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(1)/logs/8_views_derate_ff.log
+endef
+
 # Hand-off views: abstract, late and early timing models and parasitics at SS and FF, netlist,
 # constraints of each mode and corner, and the models against flat timing, bare and derated
 views: $(BUILD)/views/cre_top.lef
 
 $(BUILD)/views/cre_top.lef: $(KEYS)/views | $(BUILD)/final/cre_top.odb
-	mkdir -p $(BUILD)/views $(BUILD)/logs
-	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ss.log
-	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(BUILD)/logs/8_views_compare_ss.log
-	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views_ff.log
-	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_compare.tcl 2>&1 | tee $(BUILD)/logs/8_views_compare_ff.log
-	VIEW_MODE=func VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_func_ss.log
-	VIEW_MODE=func VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_func_ff.log
-	VIEW_MODE=shift VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_shift_ss.log
-	VIEW_MODE=shift VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/8_views_sdc_shift_ff.log
-	$(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(BUILD)/logs/8_views.log
-	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(BUILD)/logs/8_views_derate_ss.log
-	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views_derate.tcl 2>&1 | tee $(BUILD)/logs/8_views_derate_ff.log
+	$(call write_views,$(BUILD))
 
 # Worst paths by group from the views' extracted parasitics, each mode and corner in its own session
 PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/reports/paths_$(mode)_$(corner).rpt))
@@ -152,8 +157,12 @@ PATHS := $(foreach mode,func shift,$(foreach corner,ss ff,$(BUILD)/reports/paths
 paths: $(PATHS)
 
 $(BUILD)/reports/paths_%.rpt: $(KEYS)/paths | $(BUILD)/views/cre_top.lef
-	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(OPENROAD) flow/scripts/paths.tcl 2>&1 | tee $(BUILD)/logs/9_paths_$*.log
+	$(call write_paths,$(BUILD),$*)
+
+define write_paths
+	BUILD=$(1) DB=$(1)/db PATHS_MODE=$(word 1,$(subst _, ,$(2))) PATHS_CORNER=$(word 2,$(subst _, ,$(2))) \
+	  $(OPENROAD) flow/scripts/paths.tcl 2>&1 | tee $(1)/logs/9_paths_$(2).log
+endef
 
 # README picture: the final layout in 48 colours, small enough for the README
 picture: $(BUILD)/final/cre_top.odb
@@ -168,11 +177,19 @@ handoff: $(BUILD)/views/cre_top.lef
 own-checks: $(BUILD)/final/cre_top.gds
 	bash scripts/own_checks.sh
 
-# Whole sign-off from a clean build: the signoff command, then the own scripts
-signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS)
+# Functional ECO of release 1.1 on the final database
+include eco/eco.mk
+
+# Whole sign-off from a clean build: release 1.0 and the ECO of release 1.1, each with the
+# signoff command and the own scripts, and the hand-off constraints of release 1.1
+signoff: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS) \
+         $(ECO_BUILD)/final/cre_top.gds $(ECO_BUILD)/views/cre_top.lef $(ECO_PATHS) $(ECO_BUILD)/reports/eco.rpt
 	status=0; \
 	$(SIGNOFF) --record --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	bash scripts/own_checks.sh || status=1; \
+	$(ECO_SIGNOFF) --record --out build/signoff/cre_eco 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	BUILD=$(ECO_BUILD) bash tests/handoff/run.sh || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -199,7 +216,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration
-ci: unit-tests bench place check-floorplan early
+ci: unit-tests bench eco-unit-tests eco-bench place check-floorplan early
 
 # Adopt a build folder that has outputs but no keys, such as a restored one, without running
 # a stage: write every key and date it back to 1970, so that every output present counts as
@@ -209,3 +226,4 @@ keys: $(STAGE_KEYS)
 
 clean:
 	rm -rf $(BUILD)
+

@@ -142,7 +142,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
    * - E1
      - The plan hung the new clock gate on the nearest leaf net of the ``clk`` tree. Most leaf nets lie behind another clock gate, so with the leaf of the STALLS gate, a cycle with a retire stall and no receive stall gives the new gate no edge and the count is lost. On an ungated leaf the new sinks would sit a gate and a buffer (about 54 ps) below the latest leaf, over the insertion and skew limits.
      - serious
-     - The new gate takes its clock from the net that clocks the STALLS gate, an ungated branch, and its gated clock is buffered as the tree builder does. The net is listed among the frozen exceptions.
+     - The new gate hangs on the nearest tree net that already drives clock gates, the ungated level that also clocks the STALLS gate, and each of the three gates drives its new sinks through two new 16-sink leaf buffers. These are listed among the frozen exceptions.
      - ``retire_stalls`` run on the ECO netlist (gate simulation), equivalence, own clock report on the ECO database
    * - E2
      - Appending all 64 new ``clk`` flops to the chain whose end lies nearest makes that chain 879 flops long against 814, which breaks the scan balance target of two.
@@ -152,7 +152,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
    * - E3
      - Swapping the new flops as the release does puts 97 new scan enable pins on the port net, unbuffered and outside the tree that delays ``scan_en`` past each register's clock.
      - serious
-     - New leaf buffers of at most 24 pins drive them from a branch of the scan enable tree.
+     - Each new pin joins the nearest leaf of the scan enable tree that has fewer than 32 loads, so that it is delayed like the pins around it.
      - ``shift`` setup and hold at SS and FF in the ECO's sign-off
    * - E4
      - The frozen exceptions missed the nets that gain loads (``tx_ready``, ``tx_valid``), the chain links and the read data cone.

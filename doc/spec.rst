@@ -551,8 +551,8 @@ The ECO is a scripted stage on release 1.0's final database, with the RTL and te
 
 #. Resynthesize the patched RTL with the release's synthesis script.
 #. Copy the cones of the changed endpoints from the new netlist into the database. The endpoints follow from the RTL change: the 96 new flops, the new clock gate's enable and the read data outputs ``ahb_hrdata``. A cone ends at registers, ports and macros, which are matched by name. Gates that then drive nothing are removed.
-#. Swap each new flop for its scan twin. Splice the 64 new ``clk`` flops into chains 0 to 6 by location, nine or ten to a chain, so that the chain lengths stay within two of each other, and the 32 ``hclk`` flops into chain 7, so that no chain mixes clocks. Drive the new scan enable pins from new leaf buffers of at most 24 pins on a branch of the scan enable tree.
-#. Take the new clock gate's clock from the net that clocks the STALLS gate, which is an ungated branch, because a leaf net can belong to another gate and would then miss events. Buffer its gated clock, and the gated clocks of the status-word and snapshot gates, which gain 32 sinks each, as the tree builder does, so that every clock pin meets the clock-path slew limit and the insertion and skew limits.
+#. Swap each new flop for its scan twin. Splice the 64 new ``clk`` flops into chains 0 to 6 by location, nine or ten to a chain, so that the chain lengths stay within two of each other, and the 32 ``hclk`` flops into chain 7, so that no chain mixes clocks. Connect each new scan enable pin to the nearest leaf of the scan enable tree that has fewer than 32 loads, so that every new pin is delayed like the others, at the cost of up to eight loads more on a leaf than the tree was built with.
+#. Hang the new clock gate on the nearest net of the ``clk`` tree that already drives clock gates, the ungated level that also clocks the STALLS gate, because a register leaf net can belong to another gate and would then miss events, and would add a stage of insertion delay. Give its gated clock, and the gated clocks of the status-word and snapshot gates, which gain 32 sinks each, two new leaf buffers of 16 sinks each, so that every clock pin meets the clock-path slew limit and the insertion and skew limits.
 #. Place only the new cells, with every start cell locked, route incrementally, repair setup, hold and slew on extracted wires, fill and stream the GDS.
 
 Ports, pins, pin order, outline, placement and the clock tree of release 1.0 are frozen. The exceptions are listed by name pattern with their reasons in the ECO's sign-off configuration: the removed cone gates, the resized cells of the repair, the clock nets of the three gates and their new buffers, the new scan links and scan enable buffers, and the nets of ``tx_valid``, ``tx_ready`` and the read data that gain loads. The ECO's own targets are at most 600 cells added, no start cell moved other than by a resize, and at most 2,000 nets rerouted. Equivalence is proved against the resynthesized patched RTL. The testbench checks the new register against its own count of retire stalls in every run, and a directed run checks counting, saturation, the clear against an event and each reset alone.
