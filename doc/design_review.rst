@@ -139,6 +139,36 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - minor
      - ``make paths`` reports the worst setup at SS and hold at FF of each group in both modes from the views' extracted parasitics.
      - build/cre/reports/paths_*.rpt, excerpts in the record
+   * - H1
+     - A clean rebuild of release 1.0 on another machine failed the rebuilt check: its SS model listed ``scan_en``'s timing groups against ``hclk`` and ``clk`` in the other order, because the model writer's order changes with the thread count.
+     - serious
+     - ``flow/scripts/views_order.py`` sorts every pin's timing groups and the abstract's pins and shapes after the writer, and each view's header names it.
+     - views written with 2, 4 and 8 threads from one database are byte-identical; rebuilt check of both configurations (run record Views)
+   * - H2
+     - ``build`` was a tracked link to an absolute folder, so a fresh clone on a machine without it stopped at its first mkdir, and CI wrote into a working build where the folder existed.
+     - serious
+     - ``build`` is untracked and ignored, and make creates it as a plain folder.
+     - ``.ci/run`` from a fresh clone with no build folder (run record Release 1.1)
+   * - H3
+     - The handed-over constraints sourced sign-off's ``sdc.tcl``, which is not among the views, so they stopped at the chip.
+     - serious
+     - The views stage writes the constraints of each mode and corner with the reference register's clock pin written out.
+     - ``make handoff`` (``tests/handoff/run.sh``), with /opt/signoff hidden, on both releases' views
+   * - H4
+     - Each output's one arc came from its latest path and also served as the minimum, so the models read clock-to-output hold up to 321 ps optimistic at SS.
+     - serious
+     - An early model per corner takes every output's tables from the earliest path. The comparison covers every interface arc, minimum and maximum, and the integration notes give the chip-level derates for the block's OCV.
+     - views comparison (1,572 arcs a corner, at most 3 ps optimism) and derate check of ``make views`` (run record Views)
+   * - H5
+     - Sign-off's DRC draw checked 36 of the release layout's 170 windows, and the extra draws had run on an earlier layout.
+     - minor
+     - Thirteen further draws on the release layout. The windows that none reached lie over the macros and their halos, and are listed.
+     - DRC draws with seeds 5 to 17, 123 of 170 windows (run record DRC draws)
+   * - H6
+     - The README's layout picture was 1.1 MB.
+     - minor
+     - ``make picture`` writes a 48-colour copy of 176 KB for the README.
+     - runs/img/layout.png
    * - E1
      - The plan hung the new clock gate on the nearest leaf net of the ``clk`` tree. Most leaf nets lie behind another clock gate, so with the leaf of the STALLS gate, a cycle with a retire stall and no receive stall gives the new gate no edge and the count is lost. On an ungated leaf the new sinks would sit a gate and a buffer (about 54 ps) below the latest leaf, over the insertion and skew limits.
      - serious
