@@ -8,7 +8,7 @@ Figures in this document come from the release 1.0 run (clean sign-off of commit
 Views
 -----
 
-``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make gds`` and ``make eco-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.1 under views/ and those of release 1.0 under views/release-1.0/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by the ECO, so both abstracts are the same apart from their header line.
+``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make gds`` and ``make eco-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.1 under views/ and those of release 1.0 under views/release-1.0/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by the ECO, and the two abstracts are equal byte for byte.
 
 .. list-table::
    :header-rows: 1
