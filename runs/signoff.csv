@@ -18,17 +18,17 @@ cre,wire_length_um,253189
 cre_eco,bench_beats_per_kcycle,950
 cre_eco,bench_top1_beats_per_kcycle,667
 cre_eco,bench_uncontended_beats_per_kcycle,1000
-cre_eco,cell_area_um2,5965.49
+cre_eco,cell_area_um2,5963.67
 cre_eco,core_area_um2,14510.3
 cre_eco,die_area_um2,15606.7
 cre_eco,excepted_endpoints,13664
 cre_eco,exceptions,19
-cre_eco,hold_slack_ns,0.003958
+cre_eco,hold_slack_ns,0.01149
 cre_eco,max_delays_ns,8.111
 cre_eco,period_ns,1.111
-cre_eco,power_mw,70.8104
-cre_eco,setup_slack_ns,0.01418
+cre_eco,power_mw,70.8109
+cre_eco,setup_slack_ns,0.015589
 cre_eco,start_cells_moved_unresized,-1
 cre_eco,synth_cells,38010
 cre_eco,timed_endpoints,31783
-cre_eco,wire_length_um,257786
+cre_eco,wire_length_um,257705
