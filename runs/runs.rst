@@ -136,3 +136,33 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0, deck 0
      - 5,901
      - Release 1.0
+   * - ECO of release 1.1, in place
+     - 5e6660a
+     - sign-off of signoff/cre_eco.toml, SIGNOFF PASS
+     - +15.6
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0, deck 0
+     - 5,963.7
+     - Retire stall counter ECO
+   * - ``signoff run --release`` of release 1.1
+     - a481c5f
+     - release bars, SIGNOFF PASS
+     - +15.6
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0, deck 0
+     - 5,963.7
+     - Release 1.1
+   * - DRC draws of release 1.0, seeds 5 to 17
+     - 69c9550 (release build)
+     - drc only, 13 draws passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 on 123 of 170 windows
+     - 5,901
+     - DRC draws
