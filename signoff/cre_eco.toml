@@ -192,11 +192,11 @@ built = "$build/views/cre_top_*_*.sdc"
 figure = "cells_added"
 max = 600
 
-# Resized start cells may shift to a legal site; every other start cell stays where it was
+# Only the two resized drivers that [frozen] names may move. The frozen placement check,
+# which fails on any other moved start cell, is the guard that names them.
 [[goal]]
-figure = "start_cells_moved_unresized"
-value = "cells_moved - cells_resized"
-max = 0
+figure = "cells_moved"
+max = 2
 
 [[goal]]
 figure = "nets_rerouted"
