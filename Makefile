@@ -13,7 +13,7 @@ SYNTH        := bash flow/synth/run.sh
 SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 export THREADS BUILD DB
 
-.PHONY: signoff-release signoff-eco handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
+.PHONY: signoff-release signoff-eco record handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
 
 # Remove a stage's output when its recipe fails, so that a half-written database never
 # counts as built
@@ -181,24 +181,31 @@ own-checks: $(BUILD)/final/cre_top.gds
 include eco/eco.mk
 
 # Whole sign-off from a clean build: release 1.0 and the ECO of release 1.1, each with the
-# signoff command and the own scripts, and the hand-off constraints of release 1.1
-# With make -j2 the ECO is built while release 1.0 is signed off. Its own sign-off waits for
-# that of release 1.0, since both record their figures in runs/signoff.csv.
+# signoff command and the own scripts, and the hand-off constraints of release 1.1. Each run
+# compares its figures with runs/signoff.csv. With make -j2 the ECO is built while release 1.0
+# is signed off.
 signoff: signoff-release signoff-eco
 
 signoff-release: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS)
 	status=0; \
-	$(SIGNOFF) --record --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
+	$(SIGNOFF) --out build/signoff/cre 2>&1 | tee $(BUILD)/logs/signoff.log || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 signoff-eco: $(ECO_BUILD)/final/cre_top.gds $(ECO_BUILD)/views/cre_top.lef $(ECO_PATHS) $(ECO_BUILD)/reports/eco.rpt \
              | signoff-release
 	status=0; \
-	$(ECO_SIGNOFF) --record --out build/signoff/cre_eco 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
+	$(ECO_SIGNOFF) --out build/signoff/cre_eco 2>&1 | tee $(ECO_BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	BUILD=$(ECO_BUILD) bash tests/handoff/run.sh || status=1; \
 	exit $$status
+
+# Record the sign-off figures of every release in runs/signoff.csv, after a change that is
+# meant to move them
+record: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS) $(ECO_BUILD)/final/cre_top.gds \
+        $(ECO_BUILD)/views/cre_top.lef $(ECO_PATHS)
+	$(SIGNOFF) --record --out build/signoff/cre
+	$(ECO_SIGNOFF) --record --out build/signoff/cre_eco
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(DB)/3_place.odb

@@ -74,7 +74,8 @@ It runs the reference model's tests, the lane, register-port and window write-po
 | `make paths` | worst setup and hold of each path group in both modes |
 | `make handoff` | times ports of every interface with the handed-over netlist, SPEF and constraints while /opt/signoff is hidden, against the project's constraints |
 | `make picture` | the README's layout picture (runs/img/layout.png) from the final stage's full-size one |
-| `make -k -j2 signoff` | the whole build of both releases, both sign-off runs (recorded in runs/signoff.csv), the project's own checks on both databases and the hand-off test of release 1.1 |
+| `make -k -j2 signoff` | the whole build of both releases, both sign-off runs, each compared with the figures recorded in runs/signoff.csv, the project's own checks on both databases and the hand-off test of release 1.1 |
+| `make record` | both sign-off runs with `--record`, which rewrite runs/signoff.csv; use it only after a change that is meant to move the figures |
 | `make eco` | the ECO of release 1.1 on release 1.0's final database, into build/eco; `make eco-views`, `make eco-checks`, `make eco-unit-tests` and `make eco-bench` as for release 1.0 |
 | `make own-checks` | the own checks alone: scan flush, four-state reset on the RTL and the netlist, SLVT share, unloaded cells, slice sites, clock report |
 | `make keys` | marks the outputs of a restored build folder as current for this checkout without running a stage; use it only on a build of the same sources |
