@@ -13,7 +13,7 @@ SYNTH        := bash flow/synth/run.sh
 SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 export THREADS BUILD DB
 
-.PHONY: signoff-release signoff-eco record handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
+.PHONY: figures signoff-release signoff-eco record handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
 
 # Remove a stage's output when its recipe fails, so that a half-written database never
 # counts as built
@@ -163,6 +163,11 @@ define write_paths
 	BUILD=$(1) DB=$(1)/db PATHS_MODE=$(word 1,$(subst _, ,$(2))) PATHS_CORNER=$(word 2,$(subst _, ,$(2))) \
 	  $(OPENROAD) flow/scripts/paths.tcl 2>&1 | tee $(1)/logs/9_paths_$(2).log
 endef
+
+# Release figures from each build's own sign-off and check reports, for the README
+figures:
+	python3 scripts/figures.py --signoff build/signoff/cre --build $(BUILD) --out runs/figures/release-1.0.txt
+	python3 scripts/figures.py --signoff build/signoff/cre_eco --build $(ECO_BUILD) --out runs/figures/release-1.1.txt
 
 # README picture: the final layout in 48 colours, small enough for the README
 picture: $(BUILD)/final/cre_top.odb

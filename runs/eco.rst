@@ -65,16 +65,18 @@ Results
      - 316.1 ps, 32.0 ps
    * - hclk insertion, skew (own report, SS)
      - 122.3 ps, 20.3 ps
-     - 133.7 ps, 31.6 ps
+     - 134.2 ps, 32.2 ps
    * - Worst clock-tree pin slew
      - 60.9 ps
-     - 61.0 ps
+     - 61.8 ps
    * - Placed cells, cell area
      - 44,397, 5,901 um2
      - 44,807, 5,963.7 um2
    * - Power, IR drop
      - 70.8 mW, 2.34%
      - 70.8 mW, 2.34%
+
+The first issue of this record gave 133.7 ps, 31.6 ps and 61.0 ps for the clock rows of release 1.1. They came from a clock check run on an earlier build of the ECO database, whose report was not kept. The figures above are those of the release build's own report, build/eco/reports/check_clocks.rpt, which a clean build of commit 0ffc1bb gave as well. ``make figures`` now writes every release's figures from its own build's reports into runs/figures, and the README takes them from there (finding G1).
 
 .. list-table:: ECO figures of the frozen check
    :header-rows: 1

@@ -21,8 +21,8 @@ Measured figures of release 1.1 come from the sign-off of signoff/cre_eco.toml o
 | Sustained top-8 throughput | at least 850 beats per 1000 cycles | 950 (bench `workload`) | 950 |
 | Uncontended throughput | 1000 beats per 1000 cycles | 1000 (bench `uncontended`) | 1000 |
 | clk insertion delay, skew | at most 350 ps, 80 ps | 316.1 ps latest sink, 32.0 ps skew at SS (own clock report); sign-off 265 ps mean, 29.1 ps skew | 316.1 ps, 31.9 ps |
-| hclk insertion delay, skew | at most 350 ps, 80 ps | 133.7 ps latest sink, 31.6 ps skew at SS (own clock report); sign-off 107 ps mean | 122.3 ps, 20.3 ps |
-| Clock-path slew | at most 75 ps at every tree pin and corner | 61.0 ps worst (SS); clock-pin slew 28.8 ps at TT | 60.9 ps |
+| hclk insertion delay, skew | at most 350 ps, 80 ps | 134.2 ps latest sink, 32.2 ps skew at SS (own clock report); sign-off 107 ps mean | 122.3 ps, 20.3 ps |
+| Clock-path slew | at most 75 ps at every tree pin and corner | 61.8 ps worst (SS); clock-pin slew 28.8 ps at TT | 60.9 ps |
 | Port registers near the mean arrival | within 56 ps | 17.4 ps | 14.2 ps |
 | SLVT share | at most 28% of cells | 0.01% of 44,807 cells (own check) | 0.01% |
 | Static IR drop | at most 3% per rail, 2 mW per macro | 2.34% (16.4 mV) | 2.34% |
@@ -73,6 +73,7 @@ It runs the reference model's tests, the lane, register-port and window write-po
 | `make views` | LEF abstract, Liberty at SS and FF checked against flat timing, SPEF, netlist and the SDC of both modes |
 | `make paths` | worst setup and hold of each path group in both modes |
 | `make handoff` | times ports of every interface with the handed-over netlist, SPEF and constraints while /opt/signoff is hidden, against the project's constraints |
+| `make figures` | each release's figures, written from its build's sign-off report and own check reports into runs/figures |
 | `make picture` | the README's layout picture (runs/img/layout.png) from the final stage's full-size one |
 | `make -k -j2 signoff` | the whole build of both releases, both sign-off runs, each compared with the figures recorded in runs/signoff.csv, the project's own checks on both databases and the hand-off test of release 1.1 |
 | `make record` | both sign-off runs with `--record`, which rewrite runs/signoff.csv; use it only after a change that is meant to move the figures |
