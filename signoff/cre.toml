@@ -11,6 +11,19 @@ synth = "$build/synth/cre_top.v"
 odb = "$build/final/cre_top.odb"
 gds = "$build/final/cre_top.gds"
 
+# The window macro is listed here, not in signoff/cre_common.toml, because the write-port test
+# reads it from signoff/cre.toml
+# Window macros, which the kit ships with a typical view alone
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[macro.lib]
+slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -41,17 +41,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Window macros, which the kit ships with a typical view alone
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-model = ["sim/fakeregfile_128x64.sv"]
-
-[macro.lib]
-slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-
 # Reset pins
 [[crossing]]
 scheme = "reset"

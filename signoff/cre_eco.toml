@@ -42,6 +42,19 @@ except = [
 ]
 reason = "the RETIRE_STALLS change replaces the register port's read selection by a copied cone, so the old selection gates are removed; the slew repair upsizes two drivers whose loads grew, and legalization moves them; the 96 new flops hang on the status-word and snapshot gates and on the counter's own gate through leaf buffers of their own"
 
+# The window macro is listed here, not in signoff/cre_common.toml, because the write-port test
+# reads it from signoff/cre.toml
+# Window macros, which the kit ships with a typical view alone
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[macro.lib]
+slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
