@@ -28,7 +28,6 @@ cre_eco,max_delays_ns,8.111
 cre_eco,period_ns,1.111
 cre_eco,power_mw,70.8109
 cre_eco,setup_slack_ns,0.015589
-cre_eco,start_cells_moved_unresized,-1
 cre_eco,synth_cells,38010
 cre_eco,timed_endpoints,31783
 cre_eco,wire_length_um,257705
