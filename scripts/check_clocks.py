@@ -14,7 +14,7 @@ MODES = {"func": "constraints/cre_func.sdc", "shift": "constraints/cre_shift.sdc
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 FIELDS = {"clock", "period", "sinks", "insertion", "insertion_pin", "earliest_pin", "skew", "slew", "slew_pin",
           "tree_slew", "tree_slew_pin", "tree_pins", "slew_limit", "over_limit", "mean", "spread", "spread_pin",
-          "port_registers"}
+          "port_registers", "spares"}
 
 SESSION = r"""
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -112,8 +112,25 @@ foreach clock [all_clocks] {
   set tree_pins {}
   set gates {}
   trace [$port getNet] 0
-  dict set traced $clock_name [list $sinks $tree_pins $gates [get_property $clock period]]
+
+  # Collect spare cells that the tree reaches as sinks, repeaters or clock gates
+  set spares {}
+  foreach pin [concat $sinks $tree_pins] {
+    if {[regexp {^(spare_g[0-9][0-9]_[^/]+)/[^/]+$} $pin -> spare]} { dict set spares $spare 1 }
+  }
+  if {[dict size $spares]} {
+    puts "NOTE [dict size $spares] spare cells on the $clock_name tree ([join [lrange [dict keys $spares] 0 4] {, }])"
+  }
+  dict set traced $clock_name [list $sinks $tree_pins $gates [get_property $clock period] [dict size $spares]]
   foreach sink $sinks { dict set owner $sink $clock_name }
+}
+
+# Tell whether a tie cell drives the net of a pin
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
 # Every register clock pin must be reached from a clock port
@@ -122,6 +139,8 @@ foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  # Skip a spare flop whose clock pin is still on its tie net, because it belongs to no tree
+  if {![dict exists $owner $name] && [regexp {^spare_g[0-9][0-9]_} [[$iterm getInst] getName]] && [tied $iterm]} continue
   dict set registers $name 1
   if {![dict exists $owner $name]} { error "register clock pin $name is reached from no clock port" }
 }
@@ -194,7 +213,7 @@ foreach port [all_outputs] {
 
 # Measure each clock
 dict for {clock_name entry} $traced {
-  lassign $entry sinks tree_pins gates period
+  lassign $entry sinks tree_pins gates period spares
   set insertion ""
   set first ""
   set slew ""
@@ -236,10 +255,10 @@ dict for {clock_name entry} $traced {
     set off [expr {abs($middle - $mean)}]
     if {$off > [lindex $spread 0]} { set spread [list $off $sink] }
   }
-  puts [format "FIGURE clock=%s period=%.1f sinks=%d gates=%d insertion=%.1f insertion_pin=%s earliest=%.1f earliest_pin=%s skew=%.1f slew=%.1f slew_pin=%s tree_slew=%.1f tree_slew_pin=%s tree_pins=%d slew_limit=%.1f over_limit=%d mean=%.1f spread=%.1f spread_pin=%s port_registers=%d" \
+  puts [format "FIGURE clock=%s period=%.1f sinks=%d gates=%d insertion=%.1f insertion_pin=%s earliest=%.1f earliest_pin=%s skew=%.1f slew=%.1f slew_pin=%s tree_slew=%.1f tree_slew_pin=%s tree_pins=%d slew_limit=%.1f over_limit=%d mean=%.1f spread=%.1f spread_pin=%s port_registers=%d spares=%d" \
     $clock_name $period [llength $sinks] [llength $gates] {*}$insertion {*}$first \
     [expr {[lindex $insertion 0] - [lindex $first 0]}] {*}$slew {*}$tree_slew [expr {[llength $all_pins] + 1}] \
-    $::clock_slew_limit [llength $over] $mean {*}$spread $counted]
+    $::clock_slew_limit [llength $over] $mean {*}$spread $counted $spares]
 }
 puts "DONE"
 """
@@ -279,7 +298,7 @@ def run_session(database, mode, corner, spef, workdir, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock insertion, skew, clock-path slew at every pin of the tree and port-register spread at every mode and corner")
+    parser = argparse.ArgumentParser(description="Clock insertion, skew, clock-path slew at every pin of the tree, port-register spread and spare cells on the tree at every mode and corner")
     parser.add_argument("database", nargs="?", default="build/cre/db/4_cts.odb")
     parser.add_argument("--spef", help="parasitics to read, with {corner} for the corner name")
     parser.add_argument("--report", default="build/cre/reports/check_clocks.rpt")
@@ -352,13 +371,26 @@ def main():
                     if figure > limit:
                         failures.append(f"{mode} {corner} {clock} {name} {figure:.1f} ps over {limit:.1f} ps")
 
-    text = "\n".join([f"Clock report on {args.database}", ""] + lines + [""] + details + [""] + [f"FAIL {failure}" for failure in failures])
+    # Count spare cells on either tree in each mode
+    spare_lines = []
+    for mode in MODES:
+        counts = [sum(int(figures[clock]["spares"]) for clock in figures)
+                  for (run_mode, corner), (figures, notes) in results.items() if run_mode == mode]
+        if not counts:
+            continue
+        spare_lines.append(f"{mode}: spare cells on a clock tree: {max(counts)}")
+        if max(counts):
+            failures.append(f"{mode} {max(counts)} spare cells on a clock tree")
+
+    text = "\n".join([f"Clock report on {args.database}", ""] + lines + [""] + spare_lines + [""] + details + [""] +
+                     [f"FAIL {failure}" for failure in failures])
     print(text, flush=True)
     report.write_text(text + "\n")
     if failures:
         print(f"FAIL: {len(failures)} problems, report in {args.report}", flush=True)
         sys.exit(1)
-    print(f"PASS: insertion, skew, the slew of every tree pin and port-register spread within limits at every mode and corner, report in {args.report}", flush=True)
+    print(f"PASS: insertion, skew, the slew of every tree pin and port-register spread within limits at every mode and corner, "
+          f"no spare cell on a clock tree, report in {args.report}", flush=True)
 
 
 if __name__ == "__main__":
