@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure). The cases H1 to H6 came from reading release 1.0 as chip integration takes it, and from a clean rebuild of it on another machine. The cases E1 to E7 came from a review of the plan of the retire stall counter ECO (specification, Retire stall counter), made from that plan and the requirements before its RTL was written.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure). The cases H1 to H6 came from reading release 1.0 as chip integration takes it, and from a clean rebuild of it on another machine. The cases E1 to E7 came from a review of the plan of the retire stall counter ECO (specification, Retire stall counter), made from that plan and the requirements before its RTL was written. The cases G1 to G4 came from reading release 1.1 as chip integration takes it, with a clean rebuild of it on another machine. The cases P1 to P9 came from a review of the spare cell plan of release 1.2 (Cantaloupe-CRE integration, Spare cells), made from that plan, the requirements and release 1.1's database before the stage was written.
 
 Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Model checks are the two Murphi models of the Cantaloupe-CRE protocol models document, run by ``make model``.
 
@@ -204,3 +204,68 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - minor
      - The unit test compares all 125 bits, expects the count at 0x20, and runs its reset sweeps with retire stalls active.
      - fabric unit test of the ECO
+   * - G1
+     - The README and the ECO's record gave hclk 133.7 ps, 31.6 ps and a tree-pin slew of 61.0 ps for release 1.1, where the release build's clock report gives 134.2 ps, 32.2 ps and 61.8 ps.
+     - minor
+     - The figures came from a check run on an earlier build of the ECO database. The README takes every figure from the release build's own reports, which ``make figures`` writes into runs/figures.
+     - clock reports of the in-place and the clean build of one commit compared byte for byte, and runs/figures rewritten by the clean build (run record Release 1.2)
+   * - G2
+     - The goal ``cells_moved - cells_resized`` read -1 on release 1.1, so one unresized start cell could move and the goal would still pass.
+     - minor
+     - The goal bounds ``cells_moved`` by the two resized movers that the frozen table names, and the frozen placement check fails on any other.
+     - goals of signoff/cre_eco.toml in the clean run (run record Release 1.2)
+   * - G3
+     - ``make signoff`` recorded the figures instead of comparing them, so a rebuild that moved a figure rewrote runs/signoff.csv.
+     - minor
+     - ``make signoff`` compares, and ``make record`` records.
+     - record check of every configuration in the clean run (run record Release 1.2)
+   * - G4
+     - The README's picture showed release 1.0 before fill, not the released layout.
+     - minor
+     - ``make picture`` takes the final database of the release that the README declares.
+     - runs/img/layout.png from release 1.2's final database
+   * - P1
+     - A status bit crosses into ``hclk``, so it needs three flops, and an error bit with its clear six. The plan counted one flop a bit and gave the east north strip eight flops.
+     - serious
+     - The fix table counts the flops of each crossing, and every group holds two flops and a clock gate, which gives the north strip 24 flops.
+     - spare plan report (cells per type), run record Release 1.2
+   * - P2
+     - Eighteen logic groups lacked the second drive strength, the XNOR2, the clock gate and the second flop.
+     - serious
+     - All 40 groups hold the full list, 600 cells.
+     - spare plan report and the cells_added goal of signoff/cre_spare.toml
+   * - P3
+     - Two groups had no fill long enough for a flop within 4 um of their targets, and the 20 um rule held with under 1 um of margin.
+     - serious
+     - The channel columns moved to x = 33.0 and 63.7 um, and a cell searches 6 and 8 um when 4 um holds no room. The plan lists every group with a cell beyond 4 um and fails above 20 um for any cell type.
+     - spare plan report (worst distance per cell type)
+   * - P4
+     - A fix that uses the spare clock gate would leave its scan enable tied low, so its flops would not shift.
+     - serious
+     - The metal-only fix procedure moves the gate's SE to the scan enable tree with the flop's.
+     - not run in release 1.2: no fix uses a spare yet, and the procedure's scan flush belongs to the release that makes the first fix
+   * - P5
+     - The plan had no sign-off configuration, and a spare flop with its clock tied low is an unclocked register to timing.
+     - serious
+     - signoff/cre_spare.toml signs off the spare database, with [frozen] from release 1.1, and the stage's own check lists the unclocked spare pins.
+     - ``signoff run signoff/cre_spare.toml`` (run record Release 1.2)
+   * - P6
+     - The plan said neither how the 80 tie nets are routed in a routed block nor how "no start net rerouted" is checked.
+     - serious
+     - The tie nets are routed in a scratch copy in which every start wire is an obstruction, and the stage compares every start net's wire with release 1.1's.
+     - splice step of the spare stage, the nets_rerouted goal, and a run of the compare against release 1.0's database that fails
+   * - P7
+     - A flop driven straight from the spare clock gate skips the leaf buffer and is clocked about 28 ps early, against 11.5 ps of hold.
+     - minor
+     - The fix procedure puts the group's BUFx2 between gate and flop.
+     - not run in release 1.2, as for P4
+   * - P8
+     - A fix that cuts a chained tie net can leave the pins behind the cut floating.
+     - minor
+     - The procedure cuts only the stub to the pin it takes, and sign-off's routing check and the own unloaded-cell check fail on a floating spare input.
+     - planted fault ``spare_floating_input`` of signoff/cre_spare.toml
+   * - P9
+     - The plan named the reset synchronizers instead of the reset nets and left out the core reset's ``hclk`` copy.
+     - minor
+     - The procedure names ``core_reset``, ``fabric_reset`` and ``u_cdc/core_reset_synced``, and warns that neither reaches far into the channel's east side.
+     - Cantaloupe-CRE integration, Spare cells

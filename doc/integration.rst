@@ -8,7 +8,7 @@ Figures in this document come from the release 1.0 run (clean sign-off of commit
 Views
 -----
 
-``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make gds`` and ``make eco-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.1 under views/ and those of release 1.0 under views/release-1.0/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by the ECO, and the two abstracts are equal byte for byte.
+``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make spare-views`` does it from the final database of release 1.2, which is release 1.1 with its spare cells (build/spare). ``make gds``, ``make eco-gds`` and ``make spare-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.2 under views/ and those of the earlier releases under views/release-1.0/ and views/release-1.1/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by both ECOs, and the three abstracts are equal byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +448,88 @@ The slice placement script, flow/scripts/slices.tcl, is one of the block's deliv
 The script finds nothing by a fixed instance name, so it follows the netlist after each synthesis. It stops with an error when a port bit or macro data pin has no register, when a band has no room for its columns, or when no free site lies near a column. It writes the site of every bit to build/cre/slices.tsv, a generated file that the own check ``scripts/check_slices.py`` compares with the final database, where every bit must lie within 2 um of its site.
 
 The placement stage sources the script on every build, so ``make place`` reruns it whenever the netlist, the floorplan or the script changes. To run it in your own OpenROAD session, set ``BUILD`` and ``DB`` in the environment, source flow/scripts/common.tcl (which reads flow/scripts/settings.tcl), load a floorplanned database with the macros placed and the taps inserted, and source flow/scripts/slices.tcl before global placement.
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a small logic fix after tape-out needs new metal and vias only, and the base layers of the die stay as they are. The spares are placed as an ECO on release 1.1's final database and change no cell, connection or wire of it.
+
+Fixes and the cells they take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix follows the fixes that a block of this kind most often needs after tape-out. Every flop of the block resets synchronously through logic ahead of its D pin, so a reset change is a gate change, not a flop change. A register bit that software reads crosses from ``clk`` to ``hclk`` through the crossing's held status word and snapshot, so it needs a flop in each domain's stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Spare cells
+   * - A register's reset value (0 to 1)
+     - INV and NAND2 in the D path, which turn the reset's AND into an OR
+   * - One more term in a ready or error condition
+     - NAND2 or NOR2 with an INV, or an AOI22 or OAI22 in place of the last gate
+   * - A counter enable
+     - the clock gate on the counter's leaf, with a NAND2 or NOR2 to form its enable
+   * - One more status bit
+     - three scan flops (the core flop, the status-word flop and the snapshot flop), an AO22 for its set and clear, an AO22 for the read multiplexer and an INV
+   * - One more error bit with its clear
+     - six scan flops (the three of a status bit and three for the clear's crossing), two AO22 and a NOR2
+   * - A flop added to a path
+     - a scan flop and a BUF for hold
+   * - A compare or parity bit
+     - an XNOR2 and a NAND2 or NOR2
+
+A fix that strengthens a driver takes the larger NAND2 or NOR2. A metal-only release is expected to carry up to three such fixes, and the register port, crossing and counters in the north strip take the most flops. A new scan hop can need a hold buffer, and the neighbouring groups' BUFx2 and INV pairs serve there.
+
+Groups
+~~~~~~
+
+Every group holds the same 15 cells. Every cell is of the LVT flavour (``_ASAP7_75t_L``), which all but three of release 1.1's 44,807 cells use, and the flop and clock gate are the block's own scan flop and clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``INVx1``, ``BUFx2``
+     - 1 each
+   * - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XNOR2x1``, ``AO22x1``
+     - 1 each
+   * - ``SDFHx1`` (scan flop)
+     - 2
+   * - ``ICGx4`` (clock gate)
+     - 1
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+There are 40 groups with 600 cells, 1.3% of the placed cells. Groups of fewer kinds would give each region fewer flops than the status and error bits above need, and 40 is the fewest groups that the placement rule below allows with margin.
+
+Placement
+~~~~~~~~~
+
+A grid of groups reaches the whole standard-cell area: two columns in the lane channel at x = 33.0 um and 63.7 um, from y = 8 um to 136 um at a pitch of 16 um, and four groups in the north strip at y = 152 um. The other 18 groups add density where the control logic is: eight more in the north strip, where the register port, the crossings and the counters sit (four at y = 146 um and four at y = 156.5 um), three over the tracker, four along the retire unit on the channel's east side and three in the middle of the channel. The group targets and regions are listed in spare/groups.tsv.
+
+Each cell takes the free run of fill cells nearest its group's target that is long enough for it, first within 4 um and else within 6 or 8 um, and only that fill is removed. A run never lies in a macro halo or on a site of a slice column (Slice placement script). Each cell prefers a place that ends on a fill cell's edge, and where it does not, the site left over gets a new filler. No other cell moves, and no placer runs. The stage measures, for every cell type, the worst distance from the centre of any standard-cell site of the core to the centre of the nearest spare of that type, and fails above 20 um. It also lists the groups with a cell beyond 4 um of the target.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input of a spare is tied. The flops and the clock gate sit on the group's tie-low net: clock, data, scan input, scan enable and clock enable are all low, so the spares load neither clock tree nor scan enable tree and never switch. The inputs of the gates sit on the group's tie-high net. Outputs stay open. A fix can take either constant from the group's tie nets without cutting a wire.
+
+Every spare, tie cell and new filler is named ``spare_gNN_...`` after its group, for example ``spare_g07_nand2x1_0``, ``spare_g07_sdfhx1_1``, ``spare_g07_tielo`` and its net ``spare_g07_lo``, so that scripts and checks find them by name. The own unloaded-cell check accepts a cell with open outputs only when it carries such a name, has every input on its group's tie nets and drives nothing.
+
+``make spare`` builds release 1.2 from release 1.1's final database into build/spare. The tie nets are routed in a scratch copy of the database in which every wire of release 1.1 is special wiring of its own net, widened by the extra spacing of its non-default rule, so that the router keeps its rules against those wires and cannot move them. The tie nets' wires are then copied into the placed database, and the stage compares every start net's wire with release 1.1's and stops on any difference. The router's own check then runs over every group's window, in the spare database and in release 1.1's, and every marker that release 1.1 does not have in that window counts against the spares. The scratch router does not apply every rule against special wiring that the check applies against real wires, so such markers occur. The spare beside each one then takes another site in the next round, and the spot is blocked for the tie wires, for up to eight rounds. The plan already gives each input pin at least two M2 tracks that no start wire uses within two pitches, and keeps the M2 shapes of the flop, clock gate and XNOR2 clear of start wires. The stage stops on a timing or electrical miss, because a repair would change start cells.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix cuts a spare's input from its tie net and routes it to the functional net. Keep the rest of the tie net connected: a tie net is one routed tree, so cut only the stub to the pin that the fix takes. The routing check of sign-off and the own unloaded-cell check both fail on a spare input that is left floating.
+
+* Clock. A spare flop joins the ``clk`` tree on the nearest leaf net whose registers it will work with, which adds one load of about 0.6 fF to that leaf. Where the new flop needs its own enable, the group's clock gate takes its clock from the nearest tree net that already drives clock gates, as the retire stall ECO did. Every leaf of the tree is driven by a buffer behind its gate, so put the group's BUFx2 between the gate and the flop, or the flop is clocked one buffer stage early and loses hold. Check the leaf's insertion and slew with the own clock report and hold at FF afterwards. ``hclk`` flops exist only in the north strip, so a spare flop on ``hclk`` must sit there.
+* Reset. No flop has an asynchronous reset. A spare flop takes its reset through a spare gate on its D pin, from the nearest buffer of its domain's synchronous reset net: ``core_reset`` for ``clk``, ``fabric_reset`` for ``hclk``, and the ``hclk`` copy of the core reset (``u_cdc/core_reset_synced``) for the snapshot flops. Neither reset net reaches far into the channel's east side, so a fix there may need a buffer from a group to reach it.
+* Scan. A spare flop enters a chain of its own clock between two neighbouring flops: the earlier flop's QN goes to the spare's SI and the spare's QN to the later flop's SI, and its SE joins the nearest leaf of the scan enable tree. The chain then grows by one flop and its polarity behind the spare flips, which the test program must follow (Test). Chain 7 is the only ``hclk`` chain. A spare clock gate that a fix uses must also have its SE moved to the scan enable tree, because every clock gate is held open in shift by ``scan_en``, and a gate left with SE tied low stops its flops in shift. A spare flop that stays off the chains keeps SE and SI tied low and costs its fault coverage.
 
 Test
 ----
