@@ -13,7 +13,7 @@ SYNTH        := bash flow/synth/run.sh
 SIGNOFF      := signoff run signoff/cre.toml -j $(THREADS)
 export THREADS BUILD DB
 
-.PHONY: figures signoff-release signoff-eco record handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
+.PHONY: figures signoff-release signoff-eco signoff-spare record handoff picture all synth floorplan place cts route eco final gds check-floorplan early own-checks views paths check-clocks signoff model bench unit-tests ci keys clean FORCE
 
 # Remove a stage's output when its recipe fails, so that a half-written database never
 # counts as built
@@ -168,6 +168,7 @@ endef
 figures:
 	python3 scripts/figures.py --signoff build/signoff/cre --build $(BUILD) --out runs/figures/release-1.0.txt
 	python3 scripts/figures.py --signoff build/signoff/cre_eco --build $(ECO_BUILD) --out runs/figures/release-1.1.txt
+	python3 scripts/figures.py --signoff build/signoff/cre_spare --build $(SPARE_BUILD) --out runs/figures/release-1.2.txt
 
 # README picture: the final layout in 48 colours, small enough for the README
 picture: $(BUILD)/final/cre_top.odb
@@ -185,11 +186,14 @@ own-checks: $(BUILD)/final/cre_top.gds
 # Functional ECO of release 1.1 on the final database
 include eco/eco.mk
 
-# Whole sign-off from a clean build: release 1.0 and the ECO of release 1.1, each with the
-# signoff command and the own scripts, and the hand-off constraints of release 1.1. Each run
-# compares its figures with runs/signoff.csv. With make -j2 the ECO is built while release 1.0
-# is signed off.
-signoff: signoff-release signoff-eco
+# Spare cells of release 1.2
+include spare/spare.mk
+
+# Whole sign-off from a clean build: release 1.0, the ECO of release 1.1 and the spares of
+# release 1.2, each with the signoff command and the own scripts, and the hand-off constraints
+# of releases 1.1 and 1.2. Each run compares its figures with runs/signoff.csv. With make -j2
+# the next release is built while the one before it is signed off.
+signoff: signoff-release signoff-eco signoff-spare
 
 signoff-release: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS)
 	status=0; \
@@ -205,12 +209,22 @@ signoff-eco: $(ECO_BUILD)/final/cre_top.gds $(ECO_BUILD)/views/cre_top.lef $(ECO
 	BUILD=$(ECO_BUILD) bash tests/handoff/run.sh || status=1; \
 	exit $$status
 
+signoff-spare: $(SPARE_BUILD)/final/cre_top.gds $(SPARE_BUILD)/views/cre_top.lef $(SPARE_PATHS) \
+               $(SPARE_BUILD)/reports/eco.rpt | signoff-eco
+	status=0; \
+	$(SPARE_SIGNOFF) --out build/signoff/cre_spare 2>&1 | tee $(SPARE_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	BUILD=$(SPARE_BUILD) bash tests/handoff/run.sh || status=1; \
+	exit $$status
+
 # Record the sign-off figures of every release in runs/signoff.csv, after a change that is
 # meant to move them
 record: $(BUILD)/final/cre_top.gds $(BUILD)/views/cre_top.lef $(PATHS) $(ECO_BUILD)/final/cre_top.gds \
-        $(ECO_BUILD)/views/cre_top.lef $(ECO_PATHS)
+        $(ECO_BUILD)/views/cre_top.lef $(ECO_PATHS) $(SPARE_BUILD)/final/cre_top.gds $(SPARE_BUILD)/views/cre_top.lef \
+        $(SPARE_PATHS)
 	$(SIGNOFF) --record --out build/signoff/cre
 	$(ECO_SIGNOFF) --record --out build/signoff/cre_eco
+	$(SPARE_SIGNOFF) --record --out build/signoff/cre_spare
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(DB)/3_place.odb
@@ -236,7 +250,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Continuous integration
-ci: unit-tests bench eco-unit-tests eco-bench place check-floorplan early
+ci: unit-tests bench eco-unit-tests eco-bench spare-config place check-floorplan early
 
 # Adopt a build folder that has outputs but no keys, such as a restored one, without running
 # a stage: write every key and date it back to 1970, so that every output present counts as
