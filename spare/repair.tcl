@@ -16,8 +16,8 @@ foreach corner {ss ff} { read_spef -corner $corner $db_dir/5_route.spef }
 # Report slack and the electrical limits
 report_worst_slack -max
 report_worst_slack -min
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/spare_drv.rpt
 set in [open $reports/spare_drv.rpt]
 set violators [regexp -all -line {VIOLATED} [read $in]]
