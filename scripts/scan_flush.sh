@@ -38,8 +38,17 @@ shopt -u nullglob
 mkdir -p "$OUT"
 
 # Trace the chains in the database, and write its netlist unless one is given
+# Spare scan flops are on no chain, so the trace reads a copy without those that are tied and idle.
 echo "scan_flush: database $DATABASE"
-trace_args=("$DATABASE" "$OUT")
+traced=$DATABASE
+if timeout 300 python3 scripts/scan_spares.py "$DATABASE" "$OUT/traced.odb" >"$OUT/spares.log" 2>&1; then
+  grep "scan_spares:" "$OUT/spares.log"
+  grep -q " 0 tied spare" "$OUT/spares.log" || traced=$OUT/traced.odb
+else
+  tail -3 "$OUT/spares.log"
+  fail "spare scan flops, see $OUT/spares.log"
+fi
+trace_args=("$traced" "$OUT")
 if [[ -z $NETLIST ]]; then
   NETLIST=$OUT/cre_top.v
   trace_args+=(--netlist "$NETLIST")

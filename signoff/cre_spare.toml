@@ -66,7 +66,7 @@ needs = ["$build/final/cre_top.odb"]
 name = "spare_flop_on_clock_tree"
 build = "BUILD=$build python3 spare/faults.py spare_on_tree"
 command = "BUILD=$build python3 scripts/check_clocks.py $build/final/cre_top.odb --report $build/reports/check_clocks.rpt"
-says = "spare cells on a clock tree"
+says = "FAIL func 1 spare cells on a clock tree"
 needs = ["$build/final/cre_top.odb"]
 
 [[fault]]
