@@ -31,3 +31,19 @@ cre_eco,setup_slack_ns,0.015589
 cre_eco,synth_cells,38010
 cre_eco,timed_endpoints,31783
 cre_eco,wire_length_um,257705
+cre_spare,bench_beats_per_kcycle,950
+cre_spare,bench_top1_beats_per_kcycle,667
+cre_spare,bench_uncontended_beats_per_kcycle,1000
+cre_spare,cell_area_um2,6055.82
+cre_spare,core_area_um2,14510.3
+cre_spare,die_area_um2,15606.7
+cre_spare,excepted_endpoints,13664
+cre_spare,exceptions,19
+cre_spare,hold_slack_ns,0.011486
+cre_spare,max_delays_ns,8.111
+cre_spare,period_ns,1.111
+cre_spare,power_mw,70.8132
+cre_spare,setup_slack_ns,0.01268
+cre_spare,synth_cells,38010
+cre_spare,timed_endpoints,31783
+cre_spare,wire_length_um,258500
