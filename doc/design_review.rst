@@ -247,13 +247,13 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
    * - P5
      - The plan had no sign-off configuration, and a spare flop with its clock tied low is an unclocked register to timing.
      - serious
-     - signoff/cre_spare.toml signs off the spare database, with [frozen] from release 1.1, and the stage's own check lists the unclocked spare pins.
-     - ``signoff run signoff/cre_spare.toml`` (run record Release 1.2)
+     - signoff/cre_spare.toml signs off the spare database, with [frozen] from release 1.1 and equivalence against release 1.1's synthesis netlist. Sign-off's timing took the spare flops, whose clocks are tied, without an unclocked-register failure.
+     - ``signoff run signoff/cre_spare.toml``: constrained 19 of 19, equiv 6 of 6, frozen 8 of 8 (run record Release 1.2)
    * - P6
      - The plan said neither how the 80 tie nets are routed in a routed block nor how "no start net rerouted" is checked.
      - serious
      - The tie nets are routed in a scratch copy in which every start wire is an obstruction, and the stage compares every start net's wire with release 1.1's.
-     - splice step of the spare stage, the nets_rerouted goal, and a run of the compare against release 1.0's database that fails
+     - splice step of the spare stage (45,559 start nets compared, 0 changed), the nets_rerouted goal (80, the new tie nets), and the compare run against release 1.0's database, which fails with 417 changed nets
    * - P7
      - A flop driven straight from the spare clock gate skips the leaf buffer and is clocked about 28 ps early, against 11.5 ps of hold.
      - minor

@@ -166,3 +166,23 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on 123 of 170 windows
      - 5,901
      - DRC draws
+   * - spare stage of release 1.2, in place
+     - 272493e
+     - spares placed and tie nets routed in 8 rounds, final, GDS, views
+     - +15.9 (stage check)
+     - 0
+     - +11.5
+     - n/a
+     - 0 new router markers around the 40 groups
+     - 6,055.8
+     - Release 1.2
+   * - sign-off of release 1.2, in place
+     - 272493e, faults at 49775f2
+     - sign-off
+     - +12.7
+     - 0
+     - +11.5 (FF)
+     - n/a
+     - 0 on sign-off's draw
+     - 6,055.8
+     - Release 1.2

@@ -3,7 +3,7 @@
 
 """Lists the 10 um windows that each sign-off DRC draw checked, and their union.
 
-usage: $PYTHON_EXE scripts/drc_windows.py DRAW_FOLDER... > runs/drc_windows.txt
+usage: $PYTHON_EXE scripts/drc_windows.py [--need FILE] DRAW_FOLDER... > runs/drc_windows.txt
 
 Each DRAW_FOLDER is the --out folder of a `signoff run --only drc --seed N` run. The window of
 each cut is found from the cut's own shapes, which reach at most 0.6 um past its edges.
@@ -51,8 +51,19 @@ def window_of(path, width, height):
 def main():
     width, height = 96.66, 161.46
     covered = {}
+    folders = sys.argv[1:]
+    needed = None
+    if folders[:1] == ["--need"]:
+        with open(folders[1]) as file:
+            needed = [tuple(int(v) for v in line.split()[0].split(",")) for line in file
+                      if line.strip() and not line.startswith("#")]
+        if not needed:
+            sys.exit(f"drc_windows: FAIL, {folders[1]} lists no window")
+        folders = folders[2:]
+    if not folders:
+        sys.exit("drc_windows: FAIL, no draw folder given")
     print(f"DRC windows of the {width} x {height} um die, {COLUMNS} columns by {LINES} lines")
-    for folder in sys.argv[1:]:
+    for folder in folders:
         report = json.load(open(os.path.join(folder, "report.json")))
         drc = report["checks"].get("drc")
         if drc is None:
@@ -73,6 +84,10 @@ def main():
         print("  " + " ".join(f"{len(covered.get((column, line), [])):2d}" for column in range(COLUMNS)))
     missing = [(c, l) for l in range(LINES) for c in range(COLUMNS) if (c, l) not in covered]
     print("not checked: " + (" ".join(f"{c},{l}" for c, l in missing) or "none"))
+    if needed is not None:
+        left = [window for window in needed if window not in covered]
+        print(f"needed: {len(needed) - len(left)} of {len(needed)} listed windows checked")
+        print("needed and not checked: " + (" ".join(f"{c},{l}" for c, l in left) or "none"))
 
 
 if __name__ == "__main__":
