@@ -546,5 +546,6 @@ The block passed sign-off and the project's own checks in the release 1.0 run, a
 * The macros have a typical view only, so their timing, their power and the IR drop are estimates (see Estimates from the macros' typical view).
 * Sign-off's DRC deck draws 36 of the die's 170 windows in a run, and the release 1.0 layout was checked in that one draw, so its other 134 windows have not been checked.
 * The scan flush simulation through every chain and the four-state reset checks, on the RTL and on the final netlist, run without cell delays.
+* The metal-only fix procedure for the spare cells (Spare cells) has not yet been tried on a fix, so its scan flush through a chain with a new spare flop and its hold check behind a spare clock gate are still to be run.
 * The protocol model of the pipeline is cut down to finish in about 150 s. It sends tokens in order with each token's rows back to back, sends at most one row for a full slot and no row outside the window, and models neither a change of ENABLE nor a reset (Cantaloupe-CRE protocol models).
 * The timing models carry nominal delays. The derates and margins of On-chip variation at the chip reproduce the block's 5% within 1.3 ps on the delays and pessimistically on the checks, which was shown on a chip of one instance, not on a chip netlist. The models have no clock slew index and carry no common path pessimism removal, so time the paths across the block's edge flat where their margin is small.

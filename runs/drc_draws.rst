@@ -25,3 +25,31 @@ Every draw passed, with no marker outside the rules that stock blocks break (12,
 The 47 windows that no draw reached are listed at the end of runs/drc_windows.txt. Of them, 30 are in the outer columns 0 and 9 from the south edge to line 14, and 16 in columns 1 and 8, which lie over the eight window macros and their 7.1 um halos. These windows hold no standard cells, the macros are black boxes that the deck takes as their LEF pins, and their only wires are the M6 and M7 wires that cross the macros and the macro pin connections, so the draw's weight rarely picks them. The last one is at the die's south edge (column 3 of line 0), a logic window that the draws missed by chance. The seeds 2, 3 and 4 of an earlier layout (commit 7c7ea87) are not counted here.
 
 Not run: a DRC of the whole die in one piece. The ECO of release 1.1 changes only the cells and wires of its patch; its own sign-off draws its windows again.
+
+Release 1.2
+-----------
+
+Release 1.2 must have every window that holds a spare group, and every window that release 1.1's ECO changed, checked at least once. ``scripts/drc_needed.py`` finds them from the databases: 68 windows hold spare cells, and the 587 cells that the ECO added, removed, moved or resized and the 827 nets whose wires it changed reach 106 windows in all (runs/drc_needed.txt). The drc check alone was run on the in-place build of release 1.2, one draw a run:
+
+.. code-block:: text
+
+   signoff run signoff/cre_spare.toml --only drc --seed N -j 1 --out /var/cache/cre-drc12/seedN
+
+``scripts/drc_windows.py --need runs/drc_needed.txt`` reads the draws and lists the needed windows that none reached. Its output is runs/drc_windows_12.txt.
+
+Every draw passed, with no marker outside the stock classes (12,567 to 13,849 stock markers a draw, not judged).
+
+.. list-table:: Windows of release 1.2 checked
+   :header-rows: 1
+
+   * - Draws
+     - Windows checked
+     - Needed windows checked
+   * - sign-off's default draw
+     - 36 of 170
+     - 
+   * - default draw and seeds 21 to 30 (11 draws)
+     - 127 of 170
+     - 102 of 106
+
+The needed windows that no draw reached are 2,0 (the south edge of the lane channel), 8,3 (the east macro column) and 1,14 and 9,14 (over the top macros and the north strip's ends). They hold wires that the ECO of release 1.1 rerouted, and 1,14 and 9,14 also hold cells of the north strip's outer groups. They were not checked. Not run: a DRC of the whole die in one piece.

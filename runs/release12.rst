@@ -122,6 +122,14 @@ Runs
      - 49775f2
      - ``signoff run signoff/cre_spare.toml -j 8 --only faults``
      - PASS, faults 6 of 6
+   * - full sign-off of release 1.2, in place
+     - 49775f2
+     - ``signoff run signoff/cre_spare.toml -j 4``
+     - SIGNOFF PASS, 32 checks passed (frozen 8 of 8, equiv 6 of 6, constrained 19 of 19, clocks 16 of 16, rebuilt 9 of 9, goals 8 of 8, faults 6 of 6, record), antenna and levels not applicable
+   * - own checks of release 1.2, in place
+     - 49775f2
+     - ``make spare-checks``
+     - xcheck, scan flush (8 of 8 chains, 80 tied spare flops set aside), xcheck_netlist, check_vt (SLVT 0.01% of 45,407 cells), check_loads (0 of 45,407 cells drive nothing, 600 spare and tie cells accepted), check_slices and check_clocks (no spare cell on a clock tree) passed
    * - release 1.0 and 1.1 in a fresh clone, build
      - 0ffc1bb
      - ``make -k -j2 gds views paths eco-gds eco-views eco-paths eco-report THREADS=8`` from an empty build folder
@@ -134,3 +142,15 @@ Runs
      - 2cf6dc9
      - ``cmp`` of build/eco/reports/check_clocks.rpt and build/cre/reports/check_clocks.rpt of the clean clone with the in-place builds'
      - byte-identical for both releases (finding G1); runs/figures/release-1.1.txt written from the clean build equals the in-place one
+   * - all three releases in the same clone
+     - d9a94af, pulled to 20a463d during the run
+     - ``make -k -j2 signoff THREADS=8``
+     - 127 minutes, no make error. Release 1.2's spare stage passed in round 8 with the same 124 avoided sites, and its DEF, netlist, views and ECO report are byte-identical to the in-place build's (the GDS and SPEF differ only in their date stamps). signoff/cre.toml: SIGNOFF PASS, 31 checks; signoff/cre_eco.toml: SIGNOFF PASS, 32; signoff/cre_spare.toml: SIGNOFF PASS, 32, record 18 of 18 compared. Own checks, ECO checks and spare checks passed, and the hand-off test gave 152 passed, 0 failed for releases 1.1 and 1.2. runs/signoff.csv came out unchanged (finding G3)
+   * - clock report of release 1.2 in two builds
+     - 20a463d
+     - ``cmp`` of build/spare/reports/check_clocks.rpt of the clean clone and the in-place build
+     - byte-identical (finding G1); runs/figures/release-1.2.txt is written from the clean build
+   * - CI from a fresh clone with no build folder
+     - 4edab2d
+     - ``.ci/run`` with HOME unset
+     - exit 0 after 997 s, with the lock and design checks of signoff/cre_spare.toml
