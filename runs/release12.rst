@@ -154,3 +154,7 @@ Runs
      - 4edab2d
      - ``.ci/run`` with HOME unset
      - exit 0 after 997 s, with the lock and design checks of signoff/cre_spare.toml
+   * - release bars of release 1.2 in the same clone
+     - 20a463d
+     - ``signoff run signoff/cre_spare.toml --release -j 8``
+     - SIGNOFF PASS, 32 checks passed (record 18 of 18, faults 6 of 6, frozen 8 of 8), antenna and levels not applicable, nothing open
