@@ -37,7 +37,7 @@ Release 1.2 must have every window that holds a spare group, and every window th
 
 ``scripts/drc_windows.py --need runs/drc_needed.txt`` reads the draws and lists the needed windows that none reached. Its output is runs/drc_windows_12.txt.
 
-Every draw passed, with no marker outside the stock classes (12,567 to 13,849 stock markers a draw, not judged).
+Every draw passed, with no marker outside the stock classes (12,567 to 14,288 stock markers a draw, not judged).
 
 .. list-table:: Windows of release 1.2 checked
    :header-rows: 1
@@ -51,5 +51,8 @@ Every draw passed, with no marker outside the stock classes (12,567 to 13,849 st
    * - default draw and seeds 21 to 30 (11 draws)
      - 127 of 170
      - 102 of 106
+   * - default draw and seeds 21 to 34 (15 draws)
+     - 130 of 170
+     - 102 of 106
 
-The needed windows that no draw reached are 2,0 (the south edge of the lane channel), 8,3 (the east macro column) and 1,14 and 9,14 (over the top macros and the north strip's ends). They hold wires that the ECO of release 1.1 rerouted, and 1,14 and 9,14 also hold cells of the north strip's outer groups. They were not checked. Not run: a DRC of the whole die in one piece.
+The needed windows that no draw reached are 2,0 (the south edge of the lane channel), 8,3 (the east macro column) and 1,14 and 9,14 (over the top macros and the north strip's ends). They hold wires that the ECO of release 1.1 rerouted, and 1,14 and 9,14 also hold cells of the north strip's outer groups. The draw's weight favours windows with more wires, and the last four draws reached none of them, so they were not checked. Not run: a DRC of the whole die in one piece.

@@ -186,3 +186,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on sign-off's draw
      - 6,055.8
      - Release 1.2
+   * - DRC draws of release 1.2, seeds 21 to 34
+     - 20a463d (in-place build)
+     - drc only, 14 draws passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 on 130 of 170 windows, 102 of the 106 needed
+     - 6,055.8
+     - DRC draws

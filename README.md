@@ -28,7 +28,7 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 | Static IR drop | at most 3% per rail, 2 mW per macro | 2.34% | 2.34% (16.4 mV) | 2.34% |
 | Lane register sites | within 2 um after routing | 0.000 um worst of 2,888 bits (own check) | same | same |
 | Routing | signal M2 to M7, supply M8 and M9 | M2 to M7, 0 markers | same | same |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations on 127 of 170 windows over 11 draws, 102 of the 106 that the spares and release 1.1's ECO touch (run record DRC draws); LVS pass | 0 on sign-off's 36 windows | 123 of 170 windows over 13 extra draws |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations on 130 of 170 windows over 15 draws, 102 of the 106 that the spares and release 1.1's ECO touch (run record DRC draws); LVS pass | 0 on sign-off's 36 windows | 123 of 170 windows over 13 extra draws |
 | Cells | ceiling 78,000 | 45,407 placed, 6,055.8 um2 | 38,010 synthesized, 44,807 placed | 37,494, 44,397 |
 | Outline | at most 15,700 um2 | die 96.66 x 161.46 um (15,607 um2), frozen | same | same |
 | Power | no limit | 70.8 mW on the workload at TT | 70.8 mW | 70.8 mW |
@@ -48,7 +48,7 @@ Open, each with its figure and reason:
 - Setup margin is thin: +12.7 ps at SS after 8 ps of uncertainty and 5% OCV, on the path from `rx_data_valid` to a tracker slot's clock-gate enable. The data path is release 1.1's; sign-off's reference register for the input budget moved by 2.9 ps when the tie wires shifted the mean clock arrival by 0.02 ps. Hold at FF is +11.5 ps, on a scan hop into a status-word flop.
 - The metal-only fix procedure of Cantaloupe-CRE integration, Spare cells, has not been tried on a trial fix (findings P4 and P7). Its scan flush through a chain with a new spare flop, and hold at FF behind a spare clock gate, belong to the release that makes the first fix.
 - The scan flush traces a copy of the spare database without the 80 tied spare flops, because the chain tracer stops on any flop that no chain reaches; the flush simulation still runs the full netlist.
-- DRC: sign-off's draw and ten further draws (seeds 21 to 30) on release 1.2's layout passed and reached 102 of the 106 windows that hold spares or that release 1.1's ECO changed (runs/drc_needed.txt, runs/drc_windows_12.txt, run record DRC draws). Windows 2,0, 8,3, 1,14 and 9,14 were not reached.
+- DRC: sign-off's draw and fourteen further draws (seeds 21 to 34) on release 1.2's layout passed and reached 102 of the 106 windows that hold spares or that release 1.1's ECO changed (runs/drc_needed.txt, runs/drc_windows_12.txt, run record DRC draws). Windows 2,0, 8,3, 1,14 and 9,14 were not reached.
 - The global-route estimate still reads the wide trunk and H-tree wires fast, so release 1.0's routing ECO repairs hold on 141 endpoints (run record Closure, C5).
 - One mutant survives the sign-off mutant run of every release (bank 0 macro 0's write enable stuck at 1). Only the own write-port test (`tests/write_ports/run.sh`) catches it.
 - The sign-off bench cannot show that a clear wins over a retire stall in the same cycle, nor reach saturation. Only the fabric unit test on the patched sources (`make eco-unit-tests`) checks both.
