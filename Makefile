@@ -89,6 +89,11 @@ place: $(DB)/3_place.odb
 $(DB)/3_place.odb: $(KEYS)/place | $(DB)/2_floorplan.odb
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
+# Slice sites, which the placement stage writes on its way
+# The placed database is written after the list, so a list older than its database is current.
+$(BUILD)/slices.tsv: | $(DB)/3_place.odb
+	@test -s $@ || { echo "$@ was not written by the placement stage"; exit 1; }
+
 # Clock tree and timing repair
 cts: $(DB)/4_cts.odb
 
