@@ -252,7 +252,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
    * - P6
      - The plan said neither how the 80 tie nets are routed in a routed block nor how "no start net rerouted" is checked.
      - serious
-     - The tie nets are routed in a scratch copy in which every start wire is an obstruction, and the stage compares every start net's wire with release 1.1's.
+     - The tie nets are routed in a scratch copy in which every start wire is special wiring of its own net, widened by the extra spacing of its non-default rule, so that the router cannot move it. The wires are copied back, and the stage compares every start net's wire with release 1.1's. The scratch router misses some corner-spacing and end-of-line rules against special wiring, so the router's own check runs on the result, and each new marker moves the spare beside it in the next round (Cantaloupe-CRE integration, Spare cells).
      - splice step of the spare stage (45,559 start nets compared, 0 changed), the nets_rerouted goal (80, the new tie nets), and the compare run against release 1.0's database, which fails with 417 changed nets
    * - P7
      - A flop driven straight from the spare clock gate skips the leaf buffer and is clocked about 28 ps early, against 11.5 ps of hold.
