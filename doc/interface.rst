@@ -219,10 +219,10 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
      - head pointer
    * - 0x1C
      - STATUS
-     - R
-     - [0] SNAPSHOT_VALID, [1] RUNNING
+     - R, W1C
+     - [0] SNAPSHOT_VALID, [1] RUNNING, [2] START_LATE
      - 0
-     - SNAPSHOT_VALID is set once a snapshot of the core has arrived since the last reset of either side. RUNNING is the core's flag that it has loaded the head pointer since its last reset.
+     - SNAPSHOT_VALID is set once a snapshot of the core has arrived since the last reset of either side. RUNNING is the core's flag that it has loaded the head pointer since its last reset. START_LATE is set by a START write that completes while SNAPSHOT_VALID and RUNNING both read 1, and cleared by writing 1 to bit 2 (release 1.3; earlier releases read 0 in bit 2 and ignore writes to STATUS). Bits 0 and 1 are read-only.
    * - 0x20
      - RETIRE_STALLS
      - R
@@ -231,6 +231,8 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
      - core cycles in which ``tx_valid`` was high and ``tx_ready`` low, saturating (release 1.1; release 1.0 reads 0 here)
 
 ERROR, STALLS, WINDOW_DROPS, RETIRE_STALLS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
+
+START_LATE lives in the fabric domain and changes on the edge that completes the START or STATUS write, so a read in the next transfer returns the new value. Because it rests on the snapshot, it is exact only away from a head load and a reset. At the nominal clock frequencies a START write is deferred without setting the flag when it completes within 24 ``hclk`` cycles after the head loads, within 24 ``hclk`` cycles before the head loads (after the fabric has loaded the configuration word that the head loads from), or within 24 ``hclk`` cycles after a fabric reset alone while the core runs. A START write that completes within 5 ``hclk`` cycles after a running core enters reset can set the flag, although the write takes effect when the core restarts. Write START before setting ENABLE, and after a core reset clear START_LATE once SNAPSHOT_VALID reads 0.
 
 The core copies ENABLE, DEFAULT_TOPK and START_TOKEN from every configuration word it receives. CLEAR_COUNTERS and the ERROR clear mask are one-shot fields. A write sets them pending in the fabric domain. When the next configuration word is loaded, the pending bits move into that word and leave the pending field on the same edge, and the core acts on them once, when it receives that word. Bits written on that edge or later stay pending for the following word, so no clear is lost however closely writes follow each other.
 
@@ -277,6 +279,22 @@ Requests that meet
      - The word loaded on the write's edge carries the old value. The following word carries the new one.
    * - Two one-shot writes in quick succession
      - Both are carried, in one word or in two consecutive words.
+   * - START write while SNAPSHOT_VALID and RUNNING read 1
+     - START_LATE is set on the write's edge, and the write waits for the next core reset.
+   * - START_LATE set and its clear on one edge
+     - Cannot happen on the bus, since an edge completes one transfer. The flag would stay set, as for ERROR.
+   * - START write, then a write of 1 to STATUS bit 2 in the next transfer
+     - The flag is set and then cleared, and reads 0 afterwards.
+   * - START write just after the head loads
+     - The write waits for the next core reset, and the flag stays clear while the snapshot still shows RUNNING = 0 (up to 24 ``hclk`` cycles).
+   * - START write in the first 5 ``hclk`` cycles after the core enters reset
+     - The write takes effect when the core restarts, and the flag can be set.
+   * - START write during a core reset, once SNAPSHOT_VALID reads 0, or in the first cycle after the reset ends
+     - The write takes effect when the core restarts, and the flag stays clear.
+   * - START write in the first cycle after a fabric reset ends
+     - The flag stays clear, since SNAPSHOT_VALID reads 0 until the next snapshot. With the core running, the write waits for the next core reset.
+   * - STATUS read in the transfer after a START or STATUS write
+     - Returns the flag as that write left it.
 
 Resets
 ------
@@ -293,10 +311,10 @@ The core enters reset on the second ``clk`` edge after ``rst_n`` falls and leave
      - Fabric domain
    * - ``rst_n`` alone
      - Window, header buffer, pipeline, output FIFO, counters and error bits are cleared. Rows and beats in flight are lost. The head pointer reloads from the first configuration word with ENABLE = 1 that is loaded after the reset.
-     - Registers keep their values. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives.
+     - Registers keep their values, START_LATE too. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives.
    * - ``hresetn`` alone
      - Window, head pointer, counters and error bits are kept. The next configuration word carries the reset values, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on.
-     - Registers return to their reset values, and pending one-shot fields are dropped. STATUS reads 0 until the next snapshot.
+     - Registers return to their reset values, START_LATE is cleared, and pending one-shot fields are dropped. STATUS reads 0 until the next snapshot.
    * - both
      - as for ``rst_n`` alone
      - as for ``hresetn`` alone

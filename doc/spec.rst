@@ -556,3 +556,124 @@ The ECO is a scripted stage on release 1.0's final database, with the RTL and te
 #. Place only the new cells, with every start cell locked, route incrementally, repair setup, hold and slew on extracted wires, fill and stream the GDS.
 
 Ports, pins, pin order, outline, placement and the clock tree of release 1.0 are frozen. The exceptions are listed by name pattern with their reasons in the ECO's sign-off configuration: the removed cone gates, the resized cells of the repair, the clock nets of the three gates and their new buffers, the new scan links and scan enable buffers, and the nets of ``tx_valid``, ``tx_ready`` and the read data that gain loads. The ECO's own targets are at most 600 cells added, no start cell moved other than by a resize, and at most 2,000 nets rerouted. Equivalence is proved against the resynthesized patched RTL. The testbench checks the new register against its own count of retire stalls in every run, and a directed run checks counting, saturation, the clear against an event and each reset alone.
+
+Late start flag (release 1.3)
+-----------------------------
+
+A START write after the head has been loaded waits for the next core reset, and software cannot see that. Release 1.3 adds STATUS bit 2, START_LATE, a sticky flag in the fabric domain (Cantaloupe-CRE interface, Registers). It is built as a metal-only fix on release 1.2's final database, with the spare cells of the north strip, and every cell of the base layers stays where it is.
+
+Rule
+~~~~
+
+The fabric domain knows that the core is running only from the snapshot, and knows of a core reset only through the ``hclk`` copy of the core reset, which clears STATUS.SNAPSHOT_VALID. The flag therefore follows the two STATUS bits that a read would return:
+
+* START_LATE is set on the ``hclk`` edge that completes a write to START while STATUS.SNAPSHOT_VALID and STATUS.RUNNING are both 1.
+* It is cleared on the edge that completes a write to STATUS with bit 2 at 1, and by the fabric reset. A core reset alone leaves it as it is.
+* A set and a clear on one edge leave it set, as for ERROR. Every edge completes at most one transfer, so the bus cannot bring a START write and a STATUS write to one edge, and the priority is kept for the register's own consistency only.
+* Bits 0 and 1 of STATUS stay read-only. Releases 1.0 to 1.2 read 0 in bit 2 and ignore writes to STATUS.
+
+Windows
+~~~~~~~
+
+The snapshot lags the core, so the flag is exact only away from a head load and a reset. The bounds below are in ``hclk`` cycles at 500 MHz and 900 MHz and follow from the crossing figures of Clocks, resets and crossings (a snapshot is at most 24 ``hclk`` cycles old, a configuration word reaches the core within 24 ``hclk`` cycles, and a synchronizer takes two ``hclk`` edges, three when it resolves late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - START write in it
+     - Flag
+     - Length
+   * - after the head loads, until the first snapshot loaded after that edge arrives
+     - waits for the next core reset
+     - not set
+     - up to 24 cycles after the head loads
+   * - before the head loads, after the fabric has loaded the configuration word that the head loads from
+     - waits for the next core reset
+     - not set
+     - up to 24 cycles before the head loads
+   * - after the core enters reset, until STATUS.SNAPSHOT_VALID reads 0
+     - takes effect when the core restarts
+     - set
+     - up to 5 cycles after the core enters reset
+   * - after a fabric reset alone with the core running, until the first snapshot arrives
+     - waits for the next core reset
+     - not set
+     - up to 24 cycles after the fabric domain leaves reset
+
+The third window is five cycles long for this reason. A status word that the core loaded on the edge on which it entered reset can still be captured by the fabric up to four ``hclk`` edges later, and sets SNAPSHOT_VALID again for one cycle, because a capture takes precedence over the clear. The clear by the synchronized core reset then follows on the next edge. Outside the four windows the flag is set exactly when a START write waits for the next core reset. Write START before setting ENABLE, and after a core reset clear START_LATE once STATUS.SNAPSHOT_VALID reads 0, so that neither edge window reaches a write.
+
+RTL change
+~~~~~~~~~~
+
+The change is one flop and its logic in ``cre_ahb_regs``, applied as a patch in eco/ on top of release 1.1's patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Function
+   * - ``write_status``
+     - ``access_done & access_write`` and word 0x07
+   * - ``start_late`` (flop on ``hclk``)
+     - reset by ``hrst``, set by ``write_start & snapshot_valid & snapshot_running``, else cleared by ``write_status & ahb_hwdata[2]``
+   * - STATUS read data
+     - ``{29'd0, start_late, snapshot_running, snapshot_valid}``
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+The fix is a scripted stage on release 1.2's final database (Cantaloupe-CRE integration, Spare cells). It resynthesizes the patched RTL, compares the new netlist with release 1.1's to find the changed endpoints, and stops unless they are exactly the new flop and ``ahb_hrdata[2]``. It then builds the two cones from spare gates of the north strip. Each gate input is an existing net that the stage finds by its function over the register port's flops and ports, by simulation of the final netlist, so that no synthesis name is written into the script. The flop's scan output is inverted, so ``q`` below is the inverse of its QN net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Gate
+   * - ``w12``
+     - ``access_word[1] & access_word[2]``
+     - NOR2 of the two QN nets
+   * - ``not_w7_low``
+     - ``~(w12 & access_word[0])``
+     - NAND2
+   * - ``not_write_upper``
+     - ``~(access_word[5:3] == 0 & access_valid & access_write)``
+     - NAND2
+   * - ``not_read_upper``
+     - ``~(access_word[5:3] == 0 & access_valid & ~access_write)``
+     - NAND2
+   * - ``status_write``
+     - ``NOR(not_w7_low, not_write_upper)``
+     - NOR2
+   * - ``status_read``
+     - ``NOR(not_w7_low, not_read_upper)``
+     - NOR2
+   * - ``keep``
+     - ``~(status_write & ahb_hwdata[2]) & q``
+     - AOI22, one input pair on QN and the tie-high net
+   * - ``not_running``
+     - ``~(snapshot_valid & snapshot_running)``
+     - NAND2
+   * - ``not_start_write``
+     - ``~(access_word == 1 & access_valid & access_write)``
+     - NAND2
+   * - ``set``
+     - ``NOR(not_start_write, not_running)``
+     - NOR2
+   * - ``hold_or_set_n``
+     - ``NOR(set, keep)``
+     - NOR2
+   * - D of the spare flop
+     - ``NOR(fabric_reset, hold_or_set_n)``
+     - NOR2
+   * - ``q``
+     - the flop's value
+     - INV of QN
+   * - ``ahb_hrdata[2]``
+     - ``old_read_data[2] | (status_read & q)``
+     - AO22 between the read multiplexer and the output buffer, one input pair on the old net and the tie-high net
+
+A term that the final netlist already has as a net (for example the START decode that feeds the START clock gate) is taken from there instead of a new gate. ``fabric_reset`` is taken from the nearest buffer of the fabric reset net, since no flop has an asynchronous reset. The spare flop takes its clock from the ``hclk`` leaf net of the register port's address registers, its scan enable from the nearest leaf of the scan enable tree with fewer than 32 loads, and its place on chain 7 between the two neighbouring ``hclk`` flops whose hop it lengthens least. The hop then grows by one flop, and the chain's polarity behind the new flop flips. A hop that misses hold at FF gets a spare BUFx2 of a neighbouring group.
+
+Only the spare inputs that the fix takes are cut from their tie nets, each at its own stub. The cut stubs and the nets that gain or change a pin are routed again on the signal layers, and every other wire stays as in release 1.2. No cell is added, removed, moved or resized, and no fill changes. A timing or electrical miss is fixed with further spares and metal, or the stage stops, because a repair would change cells of the base layers.
