@@ -114,12 +114,23 @@ foreach clock [all_clocks] {
   trace [$port getNet] 0
 
   # Collect spare cells that the tree reaches as sinks, repeaters or clock gates
+  # A spare that a metal-only fix names as used is a register of the tree like any other
   set spares {}
+  set used {}
   foreach pin [concat $sinks $tree_pins] {
-    if {[regexp {^(spare_g[0-9][0-9]_[^/]+)/[^/]+$} $pin -> spare]} { dict set spares $spare 1 }
+    if {[regexp {^(spare_g[0-9][0-9]_[^/]+)/[^/]+$} $pin -> spare]} {
+      if {$spare in $::env(CHECK_USED_SPARES)} {
+        dict set used $spare 1
+      } else {
+        dict set spares $spare 1
+      }
+    }
   }
   if {[dict size $spares]} {
     puts "NOTE [dict size $spares] spare cells on the $clock_name tree ([join [lrange [dict keys $spares] 0 4] {, }])"
+  }
+  if {[dict size $used]} {
+    puts "NOTE [dict size $used] used spare cells on the $clock_name tree ([join [dict keys $used] {, }])"
   }
   dict set traced $clock_name [list $sinks $tree_pins $gates [get_property $clock period] [dict size $spares]]
   foreach sink $sinks { dict set owner $sink $clock_name }
@@ -264,10 +275,10 @@ puts "DONE"
 """
 
 
-def run_session(database, mode, corner, spef, workdir, timeout):
+def run_session(database, mode, corner, spef, workdir, timeout, used):
     script = workdir / "session.tcl"
     env = dict(os.environ, CHECK_DB=str(database), CHECK_SDC=MODES[mode], CHECK_CORNER=CORNERS[corner],
-               CHECK_MODE=mode, CHECK_WORK=str(workdir.resolve()),
+               CHECK_MODE=mode, CHECK_WORK=str(workdir.resolve()), CHECK_USED_SPARES=" ".join(used),
                CHECK_SPEF=spef.replace("{corner}", corner) if spef else "")
     log = workdir / f"{mode}_{corner}.log"
     try:
@@ -308,7 +319,23 @@ def main():
     parser.add_argument("--spread-share", type=float, default=0.05, help="largest port-register offset from the mean, as a share of the period")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--used-spares", help="connection plan of a metal-only fix, whose flop may sit on a tree")
     args = parser.parse_args()
+
+    # Read the spares that a metal-only fix takes into use
+    used = []
+    if args.used_spares:
+        plan = ROOT / args.used_spares
+        if not plan.exists():
+            sys.exit(f"FAIL: missing spare plan {plan}")
+        for line in plan.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] in ("flop", "gate"):
+                used.append(fields[-1].strip())
+        used = sorted(name for name in set(used) if name.startswith("spare_g"))
+        if not used:
+            sys.exit(f"FAIL: {plan} names no spare cell")
+        print(f"Spares in use by the fix: {' '.join(used)}", flush=True)
 
     database = (ROOT / args.database).resolve()
     if not database.exists():
@@ -327,7 +354,7 @@ def main():
         for mode in MODES:
             for corner in CORNERS:
                 print(f"timing {mode} at {corner}", flush=True)
-                jobs.append(pool.submit(run_session, database, mode, corner, args.spef, workdir, args.timeout))
+                jobs.append(pool.submit(run_session, database, mode, corner, args.spef, workdir, args.timeout, used))
         for job in concurrent.futures.as_completed(jobs):
             mode, corner, result, error = job.result()
             if error:
@@ -390,7 +417,7 @@ def main():
         print(f"FAIL: {len(failures)} problems, report in {args.report}", flush=True)
         sys.exit(1)
     print(f"PASS: insertion, skew, the slew of every tree pin and port-register spread within limits at every mode and corner, "
-          f"no spare cell on a clock tree, report in {args.report}", flush=True)
+          f"no {'unused ' if used else ''}spare cell on a clock tree, report in {args.report}", flush=True)
 
 
 if __name__ == "__main__":

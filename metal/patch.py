@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# Metal-only connections of the START_LATE fix
+
+import argparse
+import os
+import sys
+
+GUIDE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+GUIDE_MARGIN_UM = 3.0
+
+
+def fail(message):
+    print(f"patch: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Connect the fix's spares in release 1.2's final database and "
+                                     "leave guides on the changed nets alone")
+    parser.add_argument("start", help="release 1.2's final database")
+    parser.add_argument("plan", help="connection list of metal/map.py")
+    parser.add_argument("output")
+    parser.add_argument("--nets", required=True, help="list of the changed nets to write")
+    args = parser.parse_args()
+
+    # Read the start database and the plan
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.start)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    connections = []
+    with open(args.plan) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect":
+                if len(fields) != 4:
+                    fail(f"unreadable plan line: {line.strip()}")
+                connections.append(fields[1:])
+    if not connections:
+        fail(f"no connection in {args.plan}")
+    print(f"patch: {len(connections)} connections read from {args.plan}", flush=True)
+
+    # Count the cells, so that the stage can show that none is added or removed
+    cells_before = block.getInsts().__len__()
+
+    # Move each pin to its net, and keep every net that loses or gains a pin
+    changed = {}
+    created = 0
+    for inst_name, pin, net_name in connections:
+        inst = block.findInst(inst_name)
+        if inst is None:
+            fail(f"no instance {inst_name}")
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            fail(f"{inst_name} has no pin {pin}")
+        net = block.findNet(net_name)
+        if net is None:
+            if not net_name.startswith("metal_"):
+                fail(f"no net {net_name}, and only the fix's own nets are created")
+            net = odb.dbNet_create(block, net_name)
+            net.setSigType("SIGNAL")
+            created += 1
+        old = iterm.getNet()
+        if old is not None and old.getName() == net_name:
+            continue
+        if old is not None:
+            changed[old.getName()] = old
+            iterm.disconnect()
+        iterm.connect(net)
+        changed[net.getName()] = net
+    if block.getInsts().__len__() != cells_before:
+        fail("the cell count changed")
+    print(f"patch: {created} nets created, {len(changed)} nets changed", flush=True)
+
+    # Stop on a pin left floating or a net left without a driver
+    for net in changed.values():
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        drivers += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        loads += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        if len(drivers) != 1 or not loads:
+            fail(f"net {net.getName()} has {len(drivers)} drivers and {len(loads)} loads")
+    for inst_name, pin, _ in connections:
+        inst = block.findInst(inst_name)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.isInputSignal() and iterm.getNet() is None:
+                fail(f"{inst_name}/{iterm.getMTerm().getName()} is left floating")
+
+    # Leave guides on the changed nets alone, so that the router takes every other wire as it is
+    # The router reroutes only nets that have guides, and it reads every other wire with its full
+    # rules, as it does in the final database.
+    for net in block.getNets():
+        if net.getGuides():
+            net.clearGuides()
+    margin = int(GUIDE_MARGIN_UM * dbu)
+    core = block.getCoreArea()
+    for name in sorted(changed):
+        net = changed[name]
+        wire = net.getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+        xs = []
+        ys = []
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+        box = odb.Rect(max(min(xs) - margin, core.xMin()), max(min(ys) - margin, core.yMin()),
+                       min(max(xs) + margin, core.xMax()), min(max(ys) + margin, core.yMax()))
+        for layer_name in GUIDE_LAYERS:
+            layer = tech.findLayer(layer_name)
+            odb.dbGuide_create(net, layer, layer, box, False)
+    with open(args.nets, "w") as file:
+        file.write("# Generated by metal/patch.py: nets whose pins the fix changes, rerouted by the stage\n")
+        for name in sorted(changed):
+            file.write(name + "\n")
+    odb.write_db(db, args.output)
+    print(f"patch: {len(changed)} changed nets guided and the rest left without guides, written to {args.output}",
+          flush=True)
+
+
+if __name__ == "__main__":
+    try:
+        import odb
+    except ImportError:
+        # Rerun inside OpenROAD, whose Python has the database module
+        os.execvp("openroad", ["openroad", "-no_init", "-threads", "1", "-python", "-exit",
+                               os.path.abspath(__file__), *sys.argv[1:]])
+    main()
