@@ -31,6 +31,22 @@ cre_eco,setup_slack_ns,0.015589
 cre_eco,synth_cells,38010
 cre_eco,timed_endpoints,31783
 cre_eco,wire_length_um,257705
+cre_metal,bench_beats_per_kcycle,950
+cre_metal,bench_top1_beats_per_kcycle,667
+cre_metal,bench_uncontended_beats_per_kcycle,1000
+cre_metal,cell_area_um2,6055.82
+cre_metal,core_area_um2,14510.3
+cre_metal,die_area_um2,15606.7
+cre_metal,excepted_endpoints,13667
+cre_metal,exceptions,19
+cre_metal,hold_slack_ns,0.011352
+cre_metal,max_delays_ns,8.111
+cre_metal,period_ns,1.111
+cre_metal,power_mw,70.8144
+cre_metal,setup_slack_ns,0.01407
+cre_metal,synth_cells,37920
+cre_metal,timed_endpoints,31788
+cre_metal,wire_length_um,258786
 cre_spare,bench_beats_per_kcycle,950
 cre_spare,bench_top1_beats_per_kcycle,667
 cre_spare,bench_uncontended_beats_per_kcycle,1000

@@ -83,17 +83,17 @@ command = "BUILD=$build bash scripts/xcheck_netlist.sh"
 says = "xcheck_netlist: FAIL"
 needs = ["$build/final/cre_top.v"]
 
-# Hand-off views of release 1.2, committed and rebuilt by make spare-views
+# Hand-off views of release 1.2, kept in views/release-1.2 and rebuilt by make spare-views
 [[rebuilt]]
-committed = "views/cre_top.lef"
+committed = "views/release-1.2/cre_top.lef"
 built = "$build/views/cre_top.lef"
 
 [[rebuilt]]
-committed = "views/cre_top_*.lib"
+committed = "views/release-1.2/cre_top_*.lib"
 built = "$build/views/cre_top_*.lib"
 
 [[rebuilt]]
-committed = "views/cre_top_*.sdc"
+committed = "views/release-1.2/cre_top_*.sdc"
 built = "$build/views/cre_top_*_*.sdc"
 
 # ECO size: the spares and their tie cells alone, with no start cell changed
