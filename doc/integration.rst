@@ -8,7 +8,7 @@ Figures in this document come from the release 1.0 run (clean sign-off of commit
 Views
 -----
 
-``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make spare-views`` does it from the final database of release 1.2, which is release 1.1 with its spare cells (build/spare). ``make gds``, ``make eco-gds`` and ``make spare-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.2 under views/ and those of the earlier releases under views/release-1.0/ and views/release-1.1/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by both ECOs, and the three abstracts are equal byte for byte.
+``make views`` builds the abstract, the timing models, the parasitics, the netlist and the constraints of both modes from release 1.0's final database, and checks the timing models against flat timing. ``make eco-views`` does the same from the final database of release 1.1, which is release 1.0 with the RETIRE_STALLS ECO (build folder build/eco in place of build/cre). ``make spare-views`` does it from the final database of release 1.2, which is release 1.1 with its spare cells (build/spare), and ``make metal-views`` from that of release 1.3, which is release 1.2 with the metal-only START_LATE fix (build/metal). ``make gds``, ``make eco-gds``, ``make spare-gds`` and ``make metal-gds`` build the layouts. Each runs the earlier stages first when they are out of date. The abstract, the four timing models and the four constraint files are also committed, those of release 1.3 under views/ and those of the earlier releases under views/release-1.0/, views/release-1.1/ and views/release-1.2/, so that you can place the block and time the chip before you build it. Sign-off compares the committed files with the built ones and fails when they differ. Pins and outline are frozen by every ECO, and the four abstracts are equal byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +530,62 @@ A fix cuts a spare's input from its tie net and routes it to the functional net.
 * Clock. A spare flop joins the ``clk`` tree on the nearest leaf net whose registers it will work with, which adds one load of about 0.6 fF to that leaf. Where the new flop needs its own enable, the group's clock gate takes its clock from the nearest tree net that already drives clock gates, as the retire stall ECO did. Every leaf of the tree is driven by a buffer behind its gate, so put the group's BUFx2 between the gate and the flop, or the flop is clocked one buffer stage early and loses hold. Check the leaf's insertion and slew with the own clock report and hold at FF afterwards. ``hclk`` flops exist only in the north strip, so a spare flop on ``hclk`` must sit there.
 * Reset. No flop has an asynchronous reset. A spare flop takes its reset through a spare gate on its D pin, from the nearest buffer of its domain's synchronous reset net: ``core_reset`` for ``clk``, ``fabric_reset`` for ``hclk``, and the ``hclk`` copy of the core reset (``u_cdc/core_reset_synced``) for the snapshot flops. Neither reset net reaches far into the channel's east side, so a fix there may need a buffer from a group to reach it.
 * Scan. A spare flop enters a chain of its own clock between two neighbouring flops: the earlier flop's QN goes to the spare's SI and the spare's QN to the later flop's SI, and its SE joins the nearest leaf of the scan enable tree. The chain then grows by one flop and its polarity behind the spare flips, which the test program must follow (Test). Chain 7 is the only ``hclk`` chain. A spare clock gate that a fix uses must also have its SE moved to the scan enable tree, because every clock gate is held open in shift by ``scan_en``, and a gate left with SE tied low stops its flops in shift. A spare flop that stays off the chains keeps SE and SI tied low and costs its fault coverage.
+* Routing. Route the changed nets in the final database itself, not in a copy. Clear the global-route guides of every net, give the changed nets alone a guide over their pins on M1 to M7, and destroy their old wires, because the detailed router keeps a wire that it finds and then leaves a new pin unconnected. The router then reads every other wire as it stands, with all of its rules, and reroutes only the guided nets. A tie net that loses a pin is one of them: it is routed again as a whole, so every pin left on it stays connected. Compare every other net's wire and every cell with the start afterwards. The router writes back some wires that it only read, the clock trunks among them, with the same shapes but without the taper marks of their non-default rule, so write the start's encoding of those wires back as well.
+
+The START_LATE fix of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes the first fix with the spares, STATUS.START_LATE (Cantaloupe-CRE specification, Late start flag). ``make metal`` builds it into build/metal from release 1.2's final database. The stage resynthesizes the patched sources and compares the netlist with release 1.1's, endpoint by endpoint: of 13,726 endpoints, 3 changed (the new register's clock and data, and ``ahb_hrdata[2]``) and 2,022 were restructured but equal in simulation, so the fix is exactly one flop and the read bit. It then finds every input term by simulating the final netlist over 4,096 patterns and takes each gate from the free spare of its kind nearest its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Inputs in release 1.2's netlist
+   * - START_LATE flop
+     - ``spare_g01_sdfhx1_0``
+     - clock ``hclk_free_0_leaf_0``, scan enable ``scan_en_0_171``, chain 7 between ``access_word[5]`` and ``access_word[3]``
+   * - ``w12``
+     - ``spare_g06_nor2x1_0``
+     - QN of ``access_word[1]`` and ``access_word[2]`` (``u_ahb_regs/eco__085_``, ``u_ahb_regs/eco__083_``)
+   * - ``not_w7_low``
+     - ``spare_g06_nand2x1_0``
+     - ``w12``, ``access_word[0]`` (``u_ahb_regs/_086_``)
+   * - ``not_write_upper``
+     - ``spare_g06_nand2x2_0``
+     - upper word bits 0 (``u_ahb_regs/_083_``), ``access_valid & access_write`` (``u_ahb_regs/_225_``)
+   * - ``not_read_upper``
+     - ``spare_g02_nand2x2_0``
+     - upper word bits 0 with ``access_valid & ~access_write`` (``u_ahb_regs/_084_``), tie-high
+   * - ``status_write``, ``status_read``
+     - ``spare_g06_nor2x2_0``, ``spare_g02_nor2x1_0``
+     - the NAND2 outputs above
+   * - ``keep``
+     - ``spare_g06_aoi22x1_0``
+     - ``status_write``, ``ahb_hwdata[2]`` (``net3894``), the flop's QN, tie-high
+   * - ``not_running``
+     - ``spare_g02_nand2x1_0``
+     - ``snapshot_valid``, ``snapshot_running``
+   * - ``not_start_write``
+     - ``spare_g01_nand2x2_0``
+     - word 1 decode (``u_ahb_regs/_119_``), ``u_ahb_regs/_225_``
+   * - ``set``, ``hold_or_set_n``
+     - ``spare_g01_nor2x2_0``, ``spare_g09_nor2x2_0``
+     - the gates above
+   * - D of the flop
+     - ``spare_g01_nor2x1_0``
+     - ``fabric_reset``, ``hold_or_set_n``
+   * - ``q``
+     - ``spare_g06_invx1_0``
+     - the flop's QN
+   * - ``ahb_hrdata[2]``
+     - ``spare_g01_ao22x1_0``
+     - the old read bit ``eco_ahb_hrdata[2]``, tie-high, ``status_read``, ``q``; its output drives the port's buffer ``output1804``
+
+The fix takes 15 spares from groups g01, g02, g06 and g09 of the north strip. It creates 15 nets, moves pins on 20 existing nets (11 functional nets that gain a pin, the clock leaf, the scan enable leaf, the chain hop, the cut read bit and five tie nets), and so reroutes 35 nets. The router reached 0 markers in three passes (239 after the first, 9 after the second), in 540 s at 8 threads, and the stage found the other 45,619 nets' wires and all 192,952 cells as in release 1.2. It wrote back the start encoding of 14 of those wires (the clock trunk and H-tree nets and one scan enable branch), which the router had rewritten with the same shapes but without their taper marks. Without that step the GDS differed from release 1.2's on M2 at those nets' vias, and sign-off counted 43 rerouted nets instead of 35. Hold at FF is +27.4 ps into the flop's scan input, +26.6 ps on the hop behind it and +28.1 ps at its data input, and the read bit has +271.8 ps of setup at SS, so no hop needed a hold buffer. Chain 7 holds 215 flops, one more than in release 1.2, so it now passes data inverted.
+
+The mask change list comes from a layer-by-layer XOR of the two releases' GDS (``metal/masks.py``). M1 to M7 and V1 to V6 differ, and no layer below M1 does. M1 differs by 74 small shapes (0.014 um2 in all). Every pin of an ASAP7 cell is on M1 and the router lands each connection with a V1 via whose M1 enclosure is drawn on the pin, so a connection made or cut changes M1 there. The router draws no M1 wire, since the signal layers start at M2. V7, M8, V8 and M9 are the same.
 
 Test
 ----
@@ -546,6 +602,6 @@ The block passed sign-off and the project's own checks in the release 1.0 run, a
 * The macros have a typical view only, so their timing, their power and the IR drop are estimates (see Estimates from the macros' typical view).
 * Sign-off's DRC deck draws 36 of the die's 170 windows in a run, and the release 1.0 layout was checked in that one draw, so its other 134 windows have not been checked.
 * The scan flush simulation through every chain and the four-state reset checks, on the RTL and on the final netlist, run without cell delays.
-* The metal-only fix procedure for the spare cells (Spare cells) has not yet been tried on a fix, so its scan flush through a chain with a new spare flop and its hold check behind a spare clock gate are still to be run.
+* The metal-only fix procedure for the spare cells (Spare cells) has been used once, for the START_LATE fix of release 1.3, which takes no clock gate. Its hold check behind a spare clock gate is still to be run.
 * The protocol model of the pipeline is cut down to finish in about 150 s. It sends tokens in order with each token's rows back to back, sends at most one row for a full slot and no row outside the window, and models neither a change of ENABLE nor a reset (Cantaloupe-CRE protocol models).
 * The timing models carry nominal delays. The derates and margins of On-chip variation at the chip reproduce the block's 5% within 1.3 ps on the delays and pessimistically on the checks, which was shown on a chip of one instance, not on a chip netlist. The models have no clock slew index and carry no common path pessimism removal, so time the paths across the block's edge flat where their margin is small.

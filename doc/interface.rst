@@ -232,7 +232,7 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
 
 ERROR, STALLS, WINDOW_DROPS, RETIRE_STALLS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
 
-START_LATE lives in the fabric domain and changes on the edge that completes the START or STATUS write, so a read in the next transfer returns the new value. Because it rests on the snapshot, it is exact only away from a head load and a reset. At the nominal clock frequencies a START write is deferred without setting the flag when it completes within 24 ``hclk`` cycles after the head loads, within 24 ``hclk`` cycles before the head loads (after the fabric has loaded the configuration word that the head loads from), or within 24 ``hclk`` cycles after a fabric reset alone while the core runs. A START write that completes within 5 ``hclk`` cycles after a running core enters reset can set the flag, although the write takes effect when the core restarts. Write START before setting ENABLE, and after a core reset clear START_LATE once SNAPSHOT_VALID reads 0.
+START_LATE lives in the fabric domain and changes on the edge that completes the START or STATUS write, so a read in the next transfer returns the new value. Because it rests on the snapshot, it is exact only away from a head load and a reset. At the nominal clock frequencies a START write is deferred without setting the flag when it completes within 24 ``hclk`` cycles after the head loads, within 24 ``hclk`` cycles before the head loads (after the fabric has loaded the configuration word that the head loads from), or within 24 ``hclk`` cycles after a fabric reset alone while the core runs. A START write that completes within 5 ``hclk`` cycles after a running core enters reset can set the flag, although the write takes effect when the core restarts. The flag therefore means something only for a START write made while SNAPSHOT_VALID reads 1. After a fabric reset alone, wait until SNAPSHOT_VALID reads 1 before writing START, and clear START_LATE at least 5 ``hclk`` cycles after the core enters reset, for example once ``rst_n`` has risen again.
 
 The core copies ENABLE, DEFAULT_TOPK and START_TOKEN from every configuration word it receives. CLEAR_COUNTERS and the ERROR clear mask are one-shot fields. A write sets them pending in the fabric domain. When the next configuration word is loaded, the pending bits move into that word and leave the pending field on the same edge, and the core acts on them once, when it receives that word. Bits written on that edge or later stay pending for the following word, so no clear is lost however closely writes follow each other.
 
@@ -326,4 +326,4 @@ The fabric domain enters reset on the second ``hclk`` edge after ``hresetn`` fal
 Test
 ----
 
-Every flop of the block is a scan flop. Chains 0 to 6 hold the flops on ``clk``, and chain 7 those on ``hclk``, so shifting needs no lock-up latch. While ``scan_en`` is high, every clock gate is open and every chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain passes its data inverted when it holds an odd number of flops. The chain lengths are printed by the stitching step of the flow. The memories are not tested by scan. In the RTL, before stitching, ``scan_out`` is tied low.
+Every flop of the block is a scan flop. Chains 0 to 6 hold the flops on ``clk``, and chain 7 those on ``hclk``, so shifting needs no lock-up latch. While ``scan_en`` is high, every clock gate is open and every chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain passes its data inverted when it holds an odd number of flops. The chain lengths are printed by the stitching step of the flow. In release 1.3, chain 7 holds 215 flops, one more than in release 1.2, because the START_LATE flop sits on it between ``access_word[5]`` and ``access_word[3]``, so chain 7 passes its data inverted and every bit behind the new flop arrives with the opposite polarity. Chains 0 to 6 are as in release 1.2. The memories are not tested by scan. In the RTL, before stitching, ``scan_out`` is tied low.

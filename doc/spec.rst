@@ -601,7 +601,7 @@ The snapshot lags the core, so the flag is exact only away from a head load and 
      - not set
      - up to 24 cycles after the fabric domain leaves reset
 
-The third window is five cycles long for this reason. A status word that the core loaded on the edge on which it entered reset can still be captured by the fabric up to four ``hclk`` edges later, and sets SNAPSHOT_VALID again for one cycle, because a capture takes precedence over the clear. The clear by the synchronized core reset then follows on the next edge. Outside the four windows the flag is set exactly when a START write waits for the next core reset. Write START before setting ENABLE, and after a core reset clear START_LATE once STATUS.SNAPSHOT_VALID reads 0, so that neither edge window reaches a write.
+The third window is five cycles long for this reason. A status word that the core loaded on the edge on which it entered reset can still be captured by the fabric up to four ``hclk`` edges later, and sets SNAPSHOT_VALID again for one cycle, because a capture takes precedence over the clear. The clear by the synchronized core reset then follows on the next edge. Outside the four windows the flag is set exactly when a START write waits for the next core reset. The flag therefore means something only for a START write made while STATUS.SNAPSHOT_VALID reads 1. Write START before setting ENABLE after a core reset. After a fabric reset alone, wait until SNAPSHOT_VALID reads 1 before writing START, because the first transfer after the reset falls in the fourth window. Clear START_LATE at least 5 ``hclk`` cycles after the core enters reset, for example once ``rst_n`` has risen again, and not by waiting for SNAPSHOT_VALID to read 0, which lasts only about 18 cycles at the minimum reset length.
 
 RTL change
 ~~~~~~~~~~
@@ -674,6 +674,11 @@ The fix is a scripted stage on release 1.2's final database (Cantaloupe-CRE inte
      - ``old_read_data[2] | (status_read & q)``
      - AO22 between the read multiplexer and the output buffer, one input pair on the old net and the tie-high net
 
-A term that the final netlist already has as a net (for example the START decode that feeds the START clock gate) is taken from there instead of a new gate. ``fabric_reset`` is taken from the nearest buffer of the fabric reset net, since no flop has an asynchronous reset. The spare flop takes its clock from the ``hclk`` leaf net of the register port's address registers, its scan enable from the nearest leaf of the scan enable tree with fewer than 32 loads, and its place on chain 7 between the two neighbouring ``hclk`` flops whose hop it lengthens least. The hop then grows by one flop, and the chain's polarity behind the new flop flips. A hop that misses hold at FF gets a spare BUFx2 of a neighbouring group.
+A term that the final netlist already has as a net is taken from there instead of a new gate. In release 1.2 these are the word 1 decode, ``access_valid & access_write``, ``access_valid & ~access_write`` with the upper word bits 0, and the upper word bits 0 alone. The net that enables the START clock gate is not the START decode, since it also carries the fabric reset. ``fabric_reset`` is taken from the nearest buffer of the fabric reset net, since no flop has an asynchronous reset. The spare flop takes its clock from the ``hclk`` leaf net of the register port's address registers, its scan enable from the nearest leaf of the scan enable tree with fewer than 32 loads, and its place on chain 7 between the two neighbouring ``hclk`` flops whose hop it lengthens least. The hop then grows by one flop, and the chain's polarity behind the new flop flips. A hop out of a synchronizer's first stage is never taken, so that every first stage keeps its place on the chain. A hop that misses hold at FF gets up to two spare BUFx2, or BUFx2 and INVx1 pairs, from the neighbouring groups, since 60 of chain 7's 214 hops in release 1.2 already carry hold buffers and 19 of them two.
 
 Only the spare inputs that the fix takes are cut from their tie nets, each at its own stub. The cut stubs and the nets that gain or change a pin are routed again on the signal layers, and every other wire stays as in release 1.2. No cell is added, removed, moved or resized, and no fill changes. A timing or electrical miss is fixed with further spares and metal, or the stage stops, because a repair would change cells of the base layers.
+
+Verification
+~~~~~~~~~~~~
+
+The register-port unit test and the top-level testbench run on the patched sources and cover the rule, each window, a START write during and right after each reset, and a STATUS read right after each write. The top-level testbench also runs on release 1.3's final netlist, with coverage and mutants. The fix has its own sign-off configuration, signoff/cre_metal.toml, with the same limits. Its [frozen] table starts from release 1.2's final database and keeps ports, pins, pin order, outline, the base layers and the clock tree, with the new sink named as the exception. Its goals allow no cell added, removed, moved or resized, and bound the rerouted nets at the figure that the fix gives, so that one stray net fails. Equivalence is proved against the resynthesized patched RTL. The own checks run on the fix's database: the scan flush through all eight chains (chain 7 then holds 215 flops and passes data inverted), the four-state checks, the SLVT share, the unloaded-cell check with the used spares checked as logic, the slice sites, the clock report with the used spare flop named as the only spare on a tree, and a layer-by-layer XOR of the GDS against release 1.2's, which fails on any difference below the first metal.

@@ -1,0 +1,145 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the metal-only START_LATE fix (Cantaloupe-CRE specification, Late start flag), built by the fix stage (``make metal``) on release 1.2's final database. The figures below come from the in-place build at ``THREADS=8`` of the commits that add the stage, unless a row names another run. The one-invocation clean run of all four releases has not been made yet.
+
+Tests
+-----
+
+The tests ran on the patched copy of the sources (``make metal-src``).
+
+* Register-port unit test (``make metal-unit-tests``): 14 of 14 runs passed in both builds, with the plain and the late-resolving synchronizer. It compares the flag with the rule on every ``hclk`` edge, forces a set and a clear on one edge, and measures each window against its bound: at the nominal clocks the longest seen were 10.2, 2.3, 3.5 and 6.0 ``hclk`` cycles, against 24, 24, 5 and 24. It failed on the release 1.1 RTL and on each of five mutants (clear winning over set, a set without ``snapshot_running`` or without ``snapshot_valid``, bit 2 reading 0, and a crossing mutant).
+* Reference model: 58 tests passed, 8 of them new for the STATUS register. Five model mutants each failed at least one test.
+* Top-level testbench: 12 of 12 runs passed. Every STATUS read of every run is checked against the bench's own copy of the flag, from the ports alone. The START_LATE cases run inside the ``registers`` run, because sign-off takes at most 12 runs and release 1.1's twelve fill that, and each case can still run alone as ``+test=late_NAME``. On the release 1.1 RTL the bench failed 10 of 18 runs in its first form, the six START_LATE runs among them. A sweep of seeds 1 to 40 over 11 runs gave no failure.
+* ``make metal-bench``: lock, design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) passed under signoff/cre_metal.toml. The one survivor is the known write enable of bank 0 macro 0.
+
+Logic difference
+----------------
+
+The patched sources (release 1.1's patch, then eco/start_late.patch and eco/start_late_tests.patch) synthesized to 37,928 cells in 80 s. ``metal/diff.py`` compared them with release 1.1's synthesis, which release 1.2 left as it was:
+
+.. code-block:: text
+
+   diff: 13726 endpoints, 3 changed or new, 2022 restructured but equal in simulation, 1 registers added, 0 removed
+   diff: PASS, the patched RTL adds u_ahb_regs/start_late$_SDFFE_PP0P_ and changes ahb_hrdata[2] only
+
+Run against release 1.0's synthesis as a wrong start, the same script failed on the 32 read data outputs that release 1.1 changed.
+
+Mapping and connections
+-----------------------
+
+``metal/map.py`` simulated 28,671 nets of the final netlist over 4,096 patterns and found every term of the gate table as a net of that function. It took the spare flop nearest the address registers (``spare_g01_sdfhx1_0``, 6.2 um away) and 14 gates of groups g01, g02, g06 and g09. The chain hop is between ``access_word[5]`` and ``access_word[3]``, both on the flop's own clock leaf, and lengthens chain 7 by 8.1 um of wire. On release 1.1's database, which has no spares, the script stops with "no spare SDFHx1 in the north strip".
+
+``metal/patch.py`` made 49 connections, created 15 nets and moved pins on 20 existing ones: 11 functional nets that gain a pin, the ``hclk`` leaf (16 to 17 sinks), the scan enable leaf (31 to 32 loads), the chain hop, the cut read bit ``eco_ahb_hrdata[2]`` and five tie nets.
+
+Routing
+-------
+
+Only the 35 changed nets carried guides, so the router read every other wire of release 1.2 with its full rules and rerouted nothing else.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 239.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+   Fix nets: 0 router markers, routed in 540 s
+   verify: 192952 cells with the same master, place and orientation
+   verify: 45619 nets that the fix leaves alone have the same wires, 14 of them written back with the start's encoding
+
+The first build of the stage had no write-back step. The router had rewritten the wires of 13 clock trunk and H-tree nets and one scan enable branch with the same shapes but without the taper marks of their non-default rule, and sign-off counted 43 rerouted nets. The taper marks reach the GDS: the first build's GDS differed from the final one on M2 alone. With the start encoding written back, sign-off counts 35, which is the changed nets exactly. A first attempt to add a pin to a routed net without destroying its wire (an experiment on a copy of release 1.2) showed that the router keeps such a wire and leaves the new pin unconnected, so the stage destroys the wire of every changed net.
+
+Checks
+------
+
+``metal/check.tcl`` read the extracted wires at SS and FF once and found no reason to repair:
+
+.. code-block:: text
+
+   Fix check: setup 3.5 ps, hold 11.4 ps, 0 electrical violators
+   Fix path to spare_g01_sdfhx1_0/D: hold slack 28.1 ps
+   Fix path to spare_g01_sdfhx1_0/SI: hold slack 27.4 ps
+   Fix path to u_ahb_regs/access_word\[3\]$_DFFE_PP_/SI: hold slack 26.6 ps
+   Fix path to ahb_hrdata[2]: setup slack 271.8 ps
+
+The stage's own timing reads the flow's constraints, in which ``scan_en`` is free, and gave +3.6 ps of setup on release 1.2 and +3.5 ps on release 1.3, on the same tracker path.
+
+``metal/masks.py`` XORed the two GDS layer by layer in 83 s:
+
+.. code-block:: text
+
+   masks: M1 differs: yes, 19/0 M1 drawing
+   masks: PASS, 13 layers differ: 19/0 M1 drawing, 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing, 30/0 M3 drawing, 35/0 V3 drawing, 40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing, 55/0 V5 drawing, 60/0 M6 drawing, 65/0 V6 drawing, 70/0 M7 drawing
+
+Every base layer (wells, fins, gate, gate cut, active, implants, LIG, LISD, V0, the Vt layers and the cell boundaries) has an empty XOR. M1 differs by 74 shapes of 0.014 um2 in all, at the pins where a V1 via lands or was removed. The script fails on release 1.2's GDS with one 0.2 um active rectangle added, and on release 1.1 against release 1.2, whose spares changed the base layers.
+
+``metal/spares.py`` on the final database: 15 of 600 spares used (SDFHx1 1, NAND2x2 3, NOR2x2 3, NOR2x1 3, NAND2x1 2, AOI22x1, AO22x1 and INVx1 1 each), 585 left. The worst reach of the spares left is unchanged at 19.01 um for SDFHx1 and at most 18.70 um for the other types, because every group still holds each type.
+
+``make metal-checks`` passed all eight own checks: scan flush (8 of 8 chains, chain 7 with 215 flops and inverted), four-state on the patched RTL and on the netlist, SLVT 0.01% of 45,407 cells, unloaded cells (585 spare and tie cells accepted, the used ones checked as logic), slice sites 0.000 um, the clock report and the mask list.
+
+.. list-table:: Own clock report, func SS
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Latest sink
+     - Skew
+     - Worst tree-pin slew
+   * - ``clk``, releases 1.2 and 1.3
+     - 5,782
+     - 316.1 ps
+     - 32.0 ps
+     - 61.8 ps
+   * - ``hclk``, release 1.2
+     - 214
+     - 134.2 ps
+     - 32.2 ps
+     - 58.4 ps
+   * - ``hclk``, release 1.3
+     - 215
+     - 134.5 ps
+     - 32.4 ps
+     - 58.4 ps
+
+The report names ``spare_g01_sdfhx1_0`` as the one used spare on the ``hclk`` tree and finds no other spare on either tree.
+
+Sign-off
+--------
+
+``signoff run signoff/cre_metal.toml -j 8 --record`` passed 30 checks and failed rebuilt, because the views committed at that moment came from the build before the write-back step. With the views of the final build committed, ``signoff run signoff/cre_metal.toml -j 8`` on the same build gave the verdict recorded in runs/runs.rst. Frozen passed 8 of 8 (ports, pins, pin order, outline, base layers, placement and the clock tree with its one named new sink), equivalence against the resynthesized patched netlist 6 of 6, the goals 8 of 8 (0 cells added, removed, resized or moved, 35 nets rerouted against a bound of 35) and the seven planted faults 7 of 7, among them a base-layer change that the mask check catches and an unused spare flop on a clock leaf that the clock report catches.
+
+.. list-table:: Release 1.2 and release 1.3 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup, func SS
+     - +12.7 ps
+     - +14.1 ps
+   * - Hold, func FF
+     - +11.5 ps
+     - +11.4 ps
+   * - Placed cells, cell area
+     - 45,407, 6,055.8 um2
+     - 45,407, 6,055.8 um2
+   * - Power, workload at TT
+     - 70.81 mW
+     - 70.81 mW
+   * - Cells added, removed, resized, moved
+     - 600, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 80
+     - 35
+
+Setup moved by 1.4 ps on the same tracker path, because sign-off's reference register for the receive budget, the register nearest the mean clock arrival, changed when the fix's wires shifted ``clk`` arrivals by hundredths of a picosecond through coupling. The views' constraints name the new reference pin for the same reason.
+
+DRC
+---
+
+The fix's wires reach 16 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` with release 1.1's database as the spare input, so that only the fix's changes count). Sign-off's own draw and the extra draws with seeds 41 to 46 are listed with their windows in runs/drc_windows_13.txt.
+
+Views
+-----
+
+The LEF abstract equals release 1.2's byte for byte. The timing models and constraints differ in the arcs of the register port and in the reference pins of the port budgets, and release 1.2's views moved to views/release-1.2, where signoff/cre_spare.toml checks them.
