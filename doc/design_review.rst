@@ -283,7 +283,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - The key of release 1.1's ECO covers every file under tb/, tests/, model/ and sim/, so a new test reruns the ECO of 1.1 and the spare stage of 1.2, and its patch stage keys on every eco/patch*.tcl.
      - medium
      - Release 1.3 changes no file under rtl/, tb/, tests/, model/, sim/, constraints/, flow/ or spare/, and no eco/patch*.tcl. Its scripts are in metal/, and its RTL and test changes are the patches eco/start_late.patch and eco/start_late_tests.patch, applied to a copy after release 1.1's patch. The keys of releases 1.0 to 1.2 were left as they are, not narrowed.
-     - ``make -n signoff`` in the in-place build rewrites no key of releases 1.0 to 1.2; the rebuilt checks of signoff/cre.toml, signoff/cre_eco.toml and signoff/cre_spare.toml
+     - ``make -n signoff`` in the in-place build writes no key and starts no stage of any release; the rebuilt checks of signoff/cre.toml, signoff/cre_eco.toml and signoff/cre_spare.toml (9 of 9 each)
    * - K4
      - Row P6 said that the tie nets are routed with every start wire as an obstruction, while the stage holds the start wires as special wiring.
      - minor
