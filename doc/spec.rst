@@ -674,9 +674,9 @@ The fix is a scripted stage on release 1.2's final database (Cantaloupe-CRE inte
      - ``old_read_data[2] | (status_read & q)``
      - AO22 between the read multiplexer and the output buffer, one input pair on the old net and the tie-high net
 
-A term that the final netlist already has as a net is taken from there instead of a new gate. In release 1.2 these are the word 1 decode, ``access_valid & access_write``, ``access_valid & ~access_write`` with the upper word bits 0, and the upper word bits 0 alone. The net that enables the START clock gate is not the START decode, since it also carries the fabric reset. ``fabric_reset`` is taken from the nearest buffer of the fabric reset net, since no flop has an asynchronous reset. The spare flop takes its clock from the ``hclk`` leaf net of the register port's address registers, its scan enable from the nearest leaf of the scan enable tree with fewer than 32 loads, and its place on chain 7 between the two neighbouring ``hclk`` flops whose hop it lengthens least. The hop then grows by one flop, and the chain's polarity behind the new flop flips. A hop out of a synchronizer's first stage is never taken, so that every first stage keeps its place on the chain. A hop that misses hold at FF gets up to two spare BUFx2, or BUFx2 and INVx1 pairs, from the neighbouring groups, since 60 of chain 7's 214 hops in release 1.2 already carry hold buffers and 19 of them two.
+A term that the final netlist already has as a net is taken from there instead of a new gate. In release 1.2 these are the word 1 decode, ``access_valid & access_write``, ``access_valid & ~access_write`` with the upper word bits 0, and the upper word bits 0 alone. The net that enables the START clock gate is not the START decode, since it also carries the fabric reset. ``fabric_reset`` is taken from the nearest buffer of the fabric reset net, since no flop has an asynchronous reset. The spare flop takes its clock from the ``hclk`` leaf net of the register port's address registers, its scan enable from the nearest leaf of the scan enable tree with fewer than 32 loads, and its place on chain 7 between the two neighbouring flops whose hop it lengthens least, taken from the hops whose both flops sit on the flop's own clock leaf where there is one. The hop then grows by one flop, and the chain's polarity behind the new flop flips. A hop out of a synchronizer's first stage is never taken, so that every first stage keeps its place on the chain. A hop that misses hold at FF gets up to two spare BUFx2, or BUFx2 and INVx1 pairs, from the neighbouring groups, since 60 of chain 7's 214 hops in release 1.2 already carry hold buffers and 19 of them two.
 
-Only the spare inputs that the fix takes are cut from their tie nets, each at its own stub. The cut stubs and the nets that gain or change a pin are routed again on the signal layers, and every other wire stays as in release 1.2. No cell is added, removed, moved or resized, and no fill changes. A timing or electrical miss is fixed with further spares and metal, or the stage stops, because a repair would change cells of the base layers.
+Only the spare inputs that the fix takes leave their tie nets. Each tie net that loses a pin is routed again as a whole, so that every pin left on it stays connected, and so are the nets that gain or change a pin, on the signal layers. Every other wire stays as in release 1.2. No cell is added, removed, moved or resized, and no fill changes. A timing or electrical miss is fixed with further spares and metal, or the stage stops, because a repair would change cells of the base layers.
 
 Verification
 ~~~~~~~~~~~~
