@@ -590,7 +590,7 @@ The mask change list comes from a layer-by-layer XOR of the two releases' GDS (`
 Test
 ----
 
-The block has eight scan chains of scan flops: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain needs a lock-up latch. While ``scan_en`` is high, all clock gates are open and each chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain with an odd number of flops passes its data inverted. The stitching step of the placement stage prints the length of each chain in build/cre/logs/3_place.log. The window macros are not tested by scan (Cantaloupe-CRE interface, Test).
+The block has eight scan chains of scan flops: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``, so no chain needs a lock-up latch. While ``scan_en`` is high, all clock gates are open and each chain shifts by one flop on each rising edge of its clock, at up to 200 MHz. ASAP7's scan flop has only an inverting output, so a chain with an odd number of flops passes its data inverted. The stitching step of the placement stage prints the length of each chain in build/cre/logs/3_place.log, and the ECO report of each later release (build/eco, build/spare and build/metal, reports/eco.rpt) gives them after its change. In release 1.3 chains 0 to 6 hold 824, 824, 824, 824, 824, 823 and 823 flops and chain 7 holds 215, so chains 5, 6 and 7 pass their data inverted. The window macros are not tested by scan (Cantaloupe-CRE interface, Test).
 
 Open items
 ----------

@@ -22,7 +22,8 @@ def read(path):
 
 def encoding(wire):
     # Opcodes and data of a wire, which also carry each segment's rule and taper
-    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.count())] if wire else []
+    # length() counts the entries; count() counts only the shapes and would leave some out.
+    return [(wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())] if wire else []
 
 
 def main():
