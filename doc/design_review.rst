@@ -278,7 +278,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - The spare stage of release 1.2 passed only in the last of its 8 rounds, because the scratch router misses corner-spacing and end-of-line rules against special wiring.
      - medium
      - Release 1.3's fix routes its nets in the final database itself. Only the changed nets carry guides, so the router reads every other wire as it stands, with its full rules, and reroutes nothing else. The stage then compares every other net's wire and every cell with release 1.2 and stops on a difference. There are no rounds. Release 1.2's stage stays as it is, since it repeats exactly.
-     - route step of the fix (239 markers after the first pass, 9 after the second, 0 after the third, in 540 s at 8 threads; 45,619 other nets and 192,952 cells unchanged, 14 wires of them written back with their start encoding)
+     - route step of the fix (239 markers after the first pass, 9 after the second, 0 after the third, in 440 s at 8 threads; 45,619 other nets and 192,952 cells unchanged, 18 wires of them written back with their start encoding)
    * - K3
      - The key of release 1.1's ECO covers every file under tb/, tests/, model/ and sim/, so a new test reruns the ECO of 1.1 and the spare stage of 1.2, and its patch stage keys on every eco/patch*.tcl.
      - medium

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with the metal-only START_LATE fix (Cantaloupe-CRE specification, Late start flag), built by the fix stage (``make metal``) on release 1.2's final database. The figures below come from the in-place build at ``THREADS=8`` of the commits that add the stage, unless a row names another run. The one-invocation clean run of all four releases has not been made yet.
+Release 1.3 is release 1.2 with the metal-only START_LATE fix (Cantaloupe-CRE specification, Late start flag), built by the fix stage (``make metal``) on release 1.2's final database. The figures below come from the in-place build at ``THREADS=8`` of commit 5001353, whose views commit b9a9010 adds, unless a row names another run. The one-invocation clean run of all four releases has not been made yet.
 
 Tests
 -----
@@ -42,11 +42,11 @@ Only the 35 changed nets carried guides, so the router read every other wire of 
    [INFO DRT-0199]   Number of violations = 239.
    [INFO DRT-0199]   Number of violations = 9.
    [INFO DRT-0199]   Number of violations = 0.
-   Fix nets: 0 router markers, routed in 540 s
+   Fix nets: 0 router markers, routed in 440 s
    verify: 192952 cells with the same master, place and orientation
-   verify: 45619 nets that the fix leaves alone have the same wires, 14 of them written back with the start's encoding
+   verify: 45619 nets that the fix leaves alone have the same wires, 18 of them written back with the start's encoding
 
-The first build of the stage had no write-back step. The router had rewritten the wires of 13 clock trunk and H-tree nets and one scan enable branch with the same shapes but without the taper marks of their non-default rule, and sign-off counted 43 rerouted nets. The taper marks reach the GDS: the first build's GDS differed from the final one on M2 alone. With the start encoding written back, sign-off counts 35, which is the changed nets exactly. A first attempt to add a pin to a routed net without destroying its wire (an experiment on a copy of release 1.2) showed that the router keeps such a wire and leaves the new pin unconnected, so the stage destroys the wire of every changed net.
+The first build of the stage had no write-back step. The router had rewritten the wires of 17 clock trunk and H-tree nets and one scan enable branch with the same shapes but without the taper marks of their non-default rule, and sign-off counted 43 rerouted nets. The taper marks reach the GDS: that build's GDS differed from the final one on M2 alone. A second build wrote back 14 of them, because the comparison read a wire's entries only up to its shape count, and sign-off then counted 35. The third build compares every entry and writes back all 18. Its GDS equals the second build's on every layer, so the four clock nets that the second build missed differed only in their database encoding. A first attempt to add a pin to a routed net without destroying its wire (an experiment on a copy of release 1.2) showed that the router keeps such a wire and leaves the new pin unconnected, so the stage destroys the wire of every changed net.
 
 Checks
 ------
@@ -105,7 +105,7 @@ The report names ``spare_g01_sdfhx1_0`` as the one used spare on the ``hclk`` tr
 Sign-off
 --------
 
-``signoff run signoff/cre_metal.toml -j 8 --record`` passed 30 checks and failed rebuilt, because the views committed at that moment came from the build before the write-back step. With the views of the final build committed, ``signoff run signoff/cre_metal.toml -j 8`` on the same build gave the verdict recorded in runs/runs.rst. Frozen passed 8 of 8 (ports, pins, pin order, outline, base layers, placement and the clock tree with its one named new sink), equivalence against the resynthesized patched netlist 6 of 6, the goals 8 of 8 (0 cells added, removed, resized or moved, 35 nets rerouted against a bound of 35) and the seven planted faults 7 of 7, among them a base-layer change that the mask check catches and an unused spare flop on a clock leaf that the clock report catches.
+``signoff run signoff/cre_metal.toml -j 8 --record`` on the second build passed 30 checks and failed rebuilt, because the views committed at that moment came from the first build. With the second build's views committed, ``signoff run signoff/cre_metal.toml -j 8`` ended SIGNOFF PASS with 32 checks. The same command on the third build, with its views committed (b9a9010), ended SIGNOFF PASS with 32 checks and the same sign-off figures, and ``make metal-checks`` passed all eight own checks again. Frozen passed 8 of 8 (ports, pins, pin order, outline, base layers, placement and the clock tree with its one named new sink), equivalence against the resynthesized patched netlist 6 of 6, the goals 8 of 8 (0 cells added, removed, resized or moved, 35 nets rerouted against a bound of 35) and the seven planted faults 7 of 7, among them a base-layer change that the mask check catches and an unused spare flop on a clock leaf that the clock report catches.
 
 .. list-table:: Release 1.2 and release 1.3 at sign-off
    :header-rows: 1
@@ -137,7 +137,7 @@ Setup moved by 1.4 ps on the same tracker path, because sign-off's reference reg
 DRC
 ---
 
-The fix's wires reach 16 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` with release 1.1's database as the spare input, so that only the fix's changes count). Sign-off's own draw and the extra draws with seeds 41 to 46 are listed with their windows in runs/drc_windows_13.txt.
+The fix's wires reach 16 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` with release 1.1's database as the spare input, so that only the fix's changes count). Sign-off's own draw and twelve extra draws with seeds 41 to 52, run on the second build, whose GDS equals the final one on every layer, all passed with 0 violations (12,372 to 14,471 stock markers a draw, not judged). Together they checked 130 of the 170 windows and all 16 that the fix changed (runs/drc_windows_13.txt). Of the four windows that no draw of release 1.2 reached, and which the fix leaves as they were, 2,0 was checked, and 8,3, 1,14 and 9,14 were not.
 
 Views
 -----

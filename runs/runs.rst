@@ -197,7 +197,7 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 6,055.8
      - DRC draws
    * - fix stage of release 1.3, in place
-     - f58b2c0
+     - 5001353
      - patched synthesis, spare mapping, routing of the 35 changed nets, check, final, GDS, views
      - +3.5 (stage check, flow constraints)
      - 0
@@ -207,7 +207,7 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 6,055.8
      - Release 1.3
    * - sign-off of release 1.3, in place
-     - ea1b898
+     - 5001353, views b9a9010
      - sign-off, SIGNOFF PASS (32 checks)
      - +14.1
      - 0
@@ -216,13 +216,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on sign-off's draw
      - 6,055.8
      - Release 1.3
-   * - DRC draws of release 1.3, seeds 41 to 46
-     - ea1b898 (in-place build)
-     - drc only, 6 draws passed
+   * - DRC draws of release 1.3, seeds 41 to 52
+     - ea1b898 (in-place build, GDS equal to the final one on every layer)
+     - drc only, 12 draws passed
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0; 13 of the 16 windows that the fix changed
+     - 0 on 130 of 170 windows, all 16 that the fix changed
      - 6,055.8
      - Release 1.3
