@@ -4,7 +4,7 @@ Cantaloupe-CRE is the combine receive engine of an MoE accelerator's all-to-all:
 
 **Release 1.3** adds STATUS bit 2, START_LATE, a sticky flag that a START write sets when it arrives after the head pointer has loaded, built as the block's first metal-only fix on release 1.2's final database (Cantaloupe-CRE specification, Late start flag; Cantaloupe-CRE integration, The START_LATE fix of release 1.3). It takes 15 spare cells (one scan flop and 14 gates) of four north-strip groups, reroutes 35 nets on M2 to M7, and changes no cell of the base layers: the GDS differs from release 1.2's on M1 to M7 and V1 to V6 only. Its sign-off configuration is signoff/cre_metal.toml. Release 1.3 is not yet declared: it has been built and signed off in place (below), and its one-invocation clean run is still to be made.
 
-**Release 1.2** is commit 20a463d: 600 spare cells in 40 groups, placed as an ECO on release 1.1's final database that changes no cell, connection or wire of it (Cantaloupe-CRE integration, Spare cells). **Release 1.1** is commit 5e6660a: the read-only register RETIRE_STALLS (offset 0x20), a functional ECO on release 1.0's final database (Cantaloupe-CRE specification, Retire stall counter). **Release 1.0** is commit 69c9550. All three rebuild byte for byte and sign off again in this checkout, with their views in views/release-1.2, views/release-1.1 and views/release-1.0 (run records Release 1.0 to Release 1.3).
+**Release 1.2** is commit 20a463d: 600 spare cells in 40 groups, placed as an ECO on release 1.1's final database that changes no cell, connection or wire of it (Cantaloupe-CRE integration, Spare cells). **Release 1.1** is commit 5e6660a: the read-only register RETIRE_STALLS (offset 0x20), a functional ECO on release 1.0's final database (Cantaloupe-CRE specification, Retire stall counter). **Release 1.0** is commit 69c9550. Their views are in views/release-1.2, views/release-1.1 and views/release-1.0, and each configuration's rebuilt check passes against its in-place build (run records Release 1.0 to Release 1.3).
 
 ![Release 1.3 with the START_LATE fix](runs/img/layout.png)
 
