@@ -583,7 +583,7 @@ Release 1.3 makes the first fix with the spares, STATUS.START_LATE (Cantaloupe-C
      - ``spare_g01_ao22x1_0``
      - the old read bit ``eco_ahb_hrdata[2]``, tie-high, ``status_read``, ``q``; its output drives the port's buffer ``output1804``
 
-The fix takes 15 spares from groups g01, g02, g06 and g09 of the north strip. It creates 15 nets, moves pins on 20 existing nets (11 functional nets that gain a pin, the clock leaf, the scan enable leaf, the chain hop, the cut read bit and five tie nets), and so reroutes 35 nets. The router reached 0 markers in three passes (239 after the first, 9 after the second), in 440 s at 8 threads, and the stage found the other 45,619 nets' wires and all 192,952 cells as in release 1.2. It wrote back the start encoding of 18 of those wires (17 clock trunk and H-tree nets and one scan enable branch), which the router had rewritten with the same shapes but without their taper marks. Without that step the GDS differed from release 1.2's on M2 at those nets' vias, and sign-off counted 43 rerouted nets instead of 35. Hold at FF is +27.4 ps into the flop's scan input, +26.6 ps on the hop behind it and +28.1 ps at its data input, and the read bit has +271.8 ps of setup at SS, so no hop needed a hold buffer. Chain 7 holds 215 flops, one more than in release 1.2, so it now passes data inverted.
+The fix takes 15 spares from groups g01, g02, g06 and g09 of the north strip. It creates 15 nets, moves pins on 20 existing nets (11 functional nets that gain a pin, the clock leaf, the scan enable leaf, the chain hop, the cut read bit and five tie nets), and so reroutes 35 nets. The router reached 0 markers in three passes (239 after the first, 9 after the second), in 440 s at 8 threads, and the stage found the other 45,619 nets' wires and all 192,952 cells as in release 1.2. It wrote back the start encoding of 18 of those wires (17 clock trunk and H-tree nets and one scan enable branch), which the router had rewritten with the same shapes but without their taper marks. Without that step the GDS differed from release 1.2's on M2 at those nets' vias, and sign-off counted 43 rerouted nets instead of 35. Sign-off's timing of release 1.3 at FF gives +27.4 ps of hold into the flop's scan input and +26.6 ps on the hop behind it, in both modes, and +28.2 ps at its data input, against +11.4 ps for the block's worst hold path, so no hop needed a hold buffer. The read bit has +271.8 ps of setup at SS in the stage's own check. Chain 7 holds 215 flops, one more than in release 1.2, so it now passes data inverted.
 
 The mask change list comes from a layer-by-layer XOR of the two releases' GDS (``metal/masks.py``). M1 to M7 and V1 to V6 differ, and no layer below M1 does. M1 differs by 74 small shapes (0.014 um2 in all). Every pin of an ASAP7 cell is on M1 and the router lands each connection with a V1 via whose M1 enclosure is drawn on the pin, so a connection made or cut changes M1 there. The router draws no M1 wire, since the signal layers start at M2. V7, M8, V8 and M9 are the same.
 

@@ -61,6 +61,27 @@ Checks
    Fix path to u_ahb_regs/access_word\[3\]$_DFFE_PP_/SI: hold slack 26.6 ps
    Fix path to ahb_hrdata[2]: setup slack 271.8 ps
 
+Sign-off's own timing gives the same hold figures at FF on the new paths (its slack table of each mode and corner, build/signoff/cre_metal/timing/MODE/CORNER/sta.tsv):
+
+.. list-table:: Hold of the fix's paths at sign-off
+   :header-rows: 1
+
+   * - Endpoint
+     - func FF
+     - shift FF
+   * - ``spare_g01_sdfhx1_0/SI``, from ``access_word[5]``
+     - +27.4 ps
+     - +27.4 ps
+   * - ``access_word[3]/SI``, from the new flop
+     - +26.6 ps
+     - +26.6 ps
+   * - ``spare_g01_sdfhx1_0/D``
+     - +28.2 ps (from ``ahb_hwdata[2]``)
+     - +65.7 ps
+   * - ``ahb_hrdata[2]``
+     - +105.2 ps
+     - not timed in shift
+
 The stage's own timing reads the flow's constraints, in which ``scan_en`` is free, and gave +3.6 ps of setup on release 1.2 and +3.5 ps on release 1.3, on the same tracker path.
 
 ``metal/masks.py`` XORed the two GDS layer by layer in 83 s:
