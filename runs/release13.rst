@@ -158,7 +158,7 @@ Setup moved by 1.4 ps on the same tracker path, because sign-off's reference reg
 DRC
 ---
 
-The fix's wires reach 16 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` with release 1.1's database as the spare input, so that only the fix's changes count). Sign-off's own draw and eighteen extra draws all passed with 0 violations (12,372 to 14,471 stock markers a draw, not judged). Seeds 41 to 52 ran on the second build, whose GDS equals the final one on every layer, and seeds 53 to 58 on the final build. Together they checked 133 of the 170 windows and all 16 that the fix changed (runs/drc_windows_13.txt). Of the four windows that no draw of release 1.2 reached, and which the fix leaves as they were, 2,0 and 1,14 were checked, and 8,3 and 9,14 were not.
+The fix's wires reach 16 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` with release 1.1's database as the spare input, so that only the fix's changes count). Sign-off's own draw and 24 extra draws all passed with 0 violations (12,372 to 14,474 stock markers a draw, not judged). Seeds 41 to 52 ran on the second build, whose GDS equals the final one on every layer, and seeds 53 to 64 on the final build. Together they checked 137 of the 170 windows and all 16 that the fix changed (runs/drc_windows_13.txt). Of the four windows that no draw of release 1.2 reached, and which the fix leaves as they were, 2,0 and 1,14 were checked, and 8,3 and 9,14 were not.
 
 Views
 -----

@@ -216,13 +216,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on sign-off's draw
      - 6,055.8
      - Release 1.3
-   * - DRC draws of release 1.3, seeds 41 to 58
+   * - DRC draws of release 1.3, seeds 41 to 64
      - ea1b898 (seeds 41 to 52, GDS equal to the final one on every layer) and 5001353
-     - drc only, 18 draws passed
+     - drc only, 24 draws passed
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 on 133 of 170 windows, all 16 that the fix changed
+     - 0 on 137 of 170 windows, all 16 that the fix changed
      - 6,055.8
      - Release 1.3

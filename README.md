@@ -28,7 +28,7 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 | Static IR drop | at most 3% per rail, 2 mW per macro | 2.34% (16.4 mV) | 2.34% | 2.34% | 2.34% |
 | Lane register sites | within 2 um after routing | 0.000 um worst of 2,888 bits (own check) | same | same | same |
 | Routing | signal M2 to M7, supply M8 and M9 | M2 to M7, 0 markers | same | same | same |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 18 more (seeds 41 to 58), 133 of 170 windows, all 16 that the fix changed (run record Release 1.3); LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 24 more (seeds 41 to 64), 137 of 170 windows, all 16 that the fix changed (run record Release 1.3); LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
 | Cells | ceiling 78,000 | 37,920 synthesized (patched sources), 45,407 placed, 6,055.8 um2 | 45,407 placed | 38,010, 44,807 | 37,494, 44,397 |
 | Outline | at most 15,700 um2 | die 96.66 x 161.46 um (15,607 um2), frozen | same | same | same |
 | Power | no limit | 70.8 mW on the workload at TT | 70.8 mW | 70.8 mW | 70.8 mW |
@@ -45,7 +45,7 @@ Release 1.3 was signed off on the in-place build of commit 5001353, with its vie
 Open, each with its figure and reason:
 
 - Release 1.3 is not declared. The clean run that the release needs, `make -k -j2 signoff THREADS=8` in one invocation from a fresh clone with an empty build folder, followed by `signoff run signoff/cre_metal.toml --release`, has not been made, and it is also the run that shows K1 closed.
-- DRC: sign-off's draw and eighteen more (seeds 41 to 58) on release 1.3's layout passed and reached all 16 windows that the fix changed and 133 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0 and 1,14 were reached, and 8,3 and 9,14 were not.
+- DRC: sign-off's draw and 24 more (seeds 41 to 64) on release 1.3's layout passed and reached all 16 windows that the fix changed and 137 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0 and 1,14 were reached, and 8,3 and 9,14 were not.
 - The spare stage of release 1.2 passed only in round 8 of 8 with the scratch router. It is kept as it is, because its inputs do not change, and release 1.3's stage does not use that method.
 - Chain 7 has, since release 1.0's stitching, a hop from ``u_cdc/u_core_reset_sync/stage1`` to ``u_cdc/u_config_acknowledge_sync/stage1``, against the specification's rule that each synchronizer's first stage is followed directly by its second (finding L7). Only a new stitching can change it, and in functional mode the scan input is not selected, so it adds no path from the first stage. The floorplan check's synchronizer test did not see it, because it counts a first stage only when its QN drives the second stage's D directly, and here an inverter sits between them, so it judged 6 first stages and skipped this one.
 - The set and clear of START_LATE on one edge cannot happen on the bus, so only the register-port unit test, which forces both decodes, and the reference model's test check that the set wins.
