@@ -273,7 +273,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - One invocation of ``make -k -j2 signoff`` in a fresh clone with no build folder stopped the spare stage before it began (no rule to make build/cre/slices.tsv, which placement writes as a by-product) and signed off releases 1.0 and 1.1 alone. The clean run of release 1.2 took three invocations, which hid this.
      - serious
      - A rule now names the list as an output of the placement stage, ordered after the placed database, and fails when placement did not write it. A dry run of ``make -k signoff`` in a fresh clone now reaches every stage, and no other prerequisite lacks a rule. No key and no layout changes, so release 1.2's layout is the same.
-     - dry run of ``make -k -n signoff`` in a fresh clone; the release run of release 1.3 (one invocation in a fresh clone), not yet run
+     - dry run of ``make -k -n signoff`` in a fresh clone; a one-invocation run in a fresh clone that reached the spare stage (run record Release 1.3, Clean run); the full release run is not yet made
    * - K2
      - The spare stage of release 1.2 passed only in the last of its 8 rounds, because the scratch router misses corner-spacing and end-of-line rules against special wiring.
      - medium

@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with the metal-only START_LATE fix (Cantaloupe-CRE specification, Late start flag), built by the fix stage (``make metal``) on release 1.2's final database. The figures below come from the in-place build at ``THREADS=8`` of commit 5001353, whose views commit b9a9010 adds, unless a row names another run. The one-invocation clean run of all four releases has not been made yet.
+Release 1.3 is release 1.2 with the metal-only START_LATE fix (Cantaloupe-CRE specification, Late start flag), built by the fix stage (``make metal``) on release 1.2's final database. The figures below come from the in-place build at ``THREADS=8`` of commit 5001353, whose views commit b9a9010 adds, unless a row names another run. The one-invocation clean run of all four releases has not been completed: one was started in a fresh clone at commit fe6615c and reached the spare stage of release 1.2 (see Clean run).
 
 Tests
 -----
@@ -164,3 +164,8 @@ Views
 -----
 
 The LEF abstract equals release 1.2's byte for byte. The timing models and constraints differ in the arcs of the register port and in the reference pins of the port budgets, and release 1.2's views moved to views/release-1.2, where signoff/cre_spare.toml checks them.
+
+Clean run
+---------
+
+``make -k -j2 signoff THREADS=8`` was started in a fresh clone of commit fe6615c with an empty build folder, in one invocation. Release 1.0 was built and signed off (SIGNOFF PASS, 31 checks) and release 1.1 was built, and after 71 minutes the spare stage of release 1.2 began in the same invocation, which the missing rule for the slice list had stopped before (review finding K1). The run was stopped by the end of the session before the spare stage finished, so it is not the release run, and release 1.3's configuration was not reached.

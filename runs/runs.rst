@@ -226,3 +226,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on 137 of 170 windows, all 16 that the fix changed
      - 6,055.8
      - Release 1.3
+   * - one-invocation clean run of all four releases, fresh clone, ``make -k -j2 signoff THREADS=8``
+     - fe6615c
+     - started 22:53; release 1.0 built and signed off (SIGNOFF PASS, 31 checks), release 1.1 built, and the spare stage of release 1.2 started at 00:04 in the same invocation; stopped by the end of the session, so not a release run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3

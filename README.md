@@ -40,7 +40,7 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 
 Closed: the specification, interface and review table (R1 to R9, S1 to S4, C1 to C7, H1 to H6, E1 to E7, G1 to G4, P1 to P9, K1 to K5 and L1 to L9); both protocol models (`make model`); the RTL at `LANES = 8`; the reference model and the testbench; the flow from synthesis to GDS and the hand-off views; releases 1.0, 1.1 and 1.2; and release 1.3's fix stage and its sign-off in place. signoff/pending is empty.
 
-Release 1.3 was signed off on the in-place build of commit 5001353, with its views as committed in b9a9010: `signoff run signoff/cre_metal.toml -j 8` ended SIGNOFF PASS with 32 checks (frozen 8 of 8 against release 1.2 with the base layers kept, equivalence 6 of 6 against the resynthesized patched sources, goals 8 of 8, seven planted faults, rebuilt 9 of 9, record 18 of 18), and `make metal-checks` passed all eight own checks on its database, among them the scan flush with chain 7 at 215 flops and the mask list. The findings of the review of release 1.2 are answered: the slice list has a rule, so one invocation reaches every stage (K1, still to be shown by the clean run); the fix routes in the final database with every start wire under the router's full rules and needs no rounds (K2); release 1.3 changes no input of an earlier stage, so `make -n signoff` in the in-place build writes no key and starts no stage (K3); row P6 is corrected (K4); and the double reads of spare/repair.tcl wait for the next change of the spare stage (K5). Release 1.2 was signed off from a clean clone in three invocations (run record Release 1.2). Its layout does not change with the K1 fix, because the rule adds no key. After that change, `signoff run` on signoff/cre_eco.toml and signoff/cre_spare.toml ended SIGNOFF PASS with 32 checks each on the in-place builds, and with release 1.2's views moved to views/release-1.2, the rebuilt check passed 9 of 9 for each of releases 1.0, 1.1 and 1.2. `.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898 and in 624 s at 7e407ac, which runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
+Release 1.3 was signed off on the in-place build of commit 5001353, with its views as committed in b9a9010: `signoff run signoff/cre_metal.toml -j 8` ended SIGNOFF PASS with 32 checks (frozen 8 of 8 against release 1.2 with the base layers kept, equivalence 6 of 6 against the resynthesized patched sources, goals 8 of 8, seven planted faults, rebuilt 9 of 9, record 18 of 18), and `make metal-checks` passed all eight own checks on its database, among them the scan flush with chain 7 at 215 flops and the mask list. The findings of the review of release 1.2 are answered: the slice list has a rule, so one invocation reaches every stage (K1: a one-invocation run in a fresh clone reached the spare stage of release 1.2 before the session ended; the full run is still to be made); the fix routes in the final database with every start wire under the router's full rules and needs no rounds (K2); release 1.3 changes no input of an earlier stage, so `make -n signoff` in the in-place build writes no key and starts no stage (K3); row P6 is corrected (K4); and the double reads of spare/repair.tcl wait for the next change of the spare stage (K5). Release 1.2 was signed off from a clean clone in three invocations (run record Release 1.2). Its layout does not change with the K1 fix, because the rule adds no key. After that change, `signoff run` on signoff/cre_eco.toml and signoff/cre_spare.toml ended SIGNOFF PASS with 32 checks each on the in-place builds, and with release 1.2's views moved to views/release-1.2, the rebuilt check passed 9 of 9 for each of releases 1.0, 1.1 and 1.2. `.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898 and in 624 s at 7e407ac, which runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
 
 Open, each with its figure and reason:
 
