@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure). The cases H1 to H6 came from reading release 1.0 as chip integration takes it, and from a clean rebuild of it on another machine. The cases E1 to E7 came from a review of the plan of the retire stall counter ECO (specification, Retire stall counter), made from that plan and the requirements before its RTL was written. The cases G1 to G4 came from reading release 1.1 as chip integration takes it, with a clean rebuild of it on another machine. The cases P1 to P9 came from a review of the spare cell plan of release 1.2 (Cantaloupe-CRE integration, Spare cells), made from that plan, the requirements and release 1.1's database before the stage was written. The cases K1 to K5 came from reading release 1.2 as chip integration takes it, with a clean rebuild of it on another machine. The cases L1 to L9 came from a review of the START_LATE register change and its metal-only fix plan (specification, Late start flag), made from that plan, the requirements, the RTL and release 1.2's netlist before the patch was written.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below is a failing case worked through the plan. The plan was fixed for every finding except where the table gives the reason for none, and each finding is covered by the test or run named in its last column. A second review of the plan, also from the plan and the requirements alone, added the cases S1 to S4. The cases C1 to C7 came from a reading of the first signed-off layout and its records, and each is closed by the run or check in its last column (run record Closure). The cases H1 to H6 came from reading release 1.0 as chip integration takes it, and from a clean rebuild of it on another machine. The cases E1 to E7 came from a review of the plan of the retire stall counter ECO (Cantaloupe-CRE specification, Retire stall counter), made from that plan and the requirements before its RTL was written. The cases G1 to G4 came from reading release 1.1 as chip integration takes it, with a clean rebuild of it on another machine. The cases P1 to P9 came from a review of the spare cell plan of release 1.2 (Cantaloupe-CRE integration, Spare cells), made from that plan, the requirements and release 1.1's database before the stage was written. The cases K1 to K5 came from reading release 1.2 as chip integration takes it, with a rebuild of it from a fresh clone. The cases L1 to L9 came from a review of the START_LATE register change and its metal-only fix plan (Cantaloupe-CRE specification, Late start flag (release 1.3)), made from that plan, the requirements, the RTL and release 1.2's netlist before the patch was written.
 
 Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Model checks are the two Murphi models of the Cantaloupe-CRE protocol models document, run by ``make model``.
 
@@ -273,11 +273,11 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - One invocation of ``make -k -j2 signoff`` in a fresh clone with no build folder stopped the spare stage before it began (no rule to make build/cre/slices.tsv, which placement writes as a by-product) and signed off releases 1.0 and 1.1 alone. The clean run of release 1.2 took three invocations, which hid this.
      - serious
      - A rule now names the list as an output of the placement stage, ordered after the placed database, and fails when placement did not write it. A dry run of ``make -k signoff`` in a fresh clone now reaches every stage, and no other prerequisite lacks a rule. No key and no layout changes, so release 1.2's layout is the same.
-     - dry run of ``make -k -n signoff`` in a fresh clone; a one-invocation run in a fresh clone that reached the spare stage (run record Release 1.3, Clean run); the full release run is not yet made
+     - release run of commit 1a269d7, one invocation of ``make -k -j2 signoff THREADS=8`` in a fresh clone with an empty build folder, which built and signed off all four releases (run record Release 1.3, Release run)
    * - K2
      - The spare stage of release 1.2 passed only in the last of its 8 rounds, because the scratch router misses corner-spacing and end-of-line rules against special wiring.
      - medium
-     - Release 1.3's fix routes its nets in the final database itself. Only the changed nets carry guides, so the router reads every other wire as it stands, with its full rules, and reroutes nothing else. The stage then compares every other net's wire and every cell with release 1.2 and stops on a difference. There are no rounds. Release 1.2's stage stays as it is, since it repeats exactly.
+     - Release 1.3's fix routes its nets in the final database itself. Only the changed nets carry guides, so the router reads every other wire as it stands, with its full rules, and changes the shape of no other wire. The stage then compares every other net's wire and every cell with release 1.2 and stops on a difference. There are no rounds. Release 1.2's stage stays as it is, since it repeats exactly.
      - route step of the fix (239 markers after the first pass, 9 after the second, 0 after the third, in 440 s at 8 threads; 45,619 other nets and 192,952 cells unchanged, 18 wires of them written back with their start encoding)
    * - K3
      - The key of release 1.1's ECO covers every file under tb/, tests/, model/ and sim/, so a new test reruns the ECO of 1.1 and the spare stage of 1.2, and its patch stage keys on every eco/patch*.tcl.
@@ -298,7 +298,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - After a fabric reset alone with the core running, a START write in the first transfer falls in the fourth window and is deferred without the flag, although the plan advised writing START before ENABLE as if that kept every write out of the windows.
      - serious
      - The interface and the specification say that the flag means something only for a START write made while SNAPSHOT_VALID reads 1, and that software waits for SNAPSHOT_VALID after a fabric reset before it writes START.
-     - the fabric reset case of run ``registers`` (36 START writes from 0 to 35 cycles after a fabric reset, also alone as ``+test=late_fabric_reset``) and the fabric unit test's fabric reset step
+     - the fabric reset case of run ``registers`` (36 START writes from 0 to 35 cycles after a fabric reset, also alone as ``+test=late_fabric_reset``) and the register-port unit test's fabric reset step
    * - L2
      - Clearing START_LATE once SNAPSHOT_VALID reads 0 after a core reset depends on a state that lasts about 18 ``hclk`` cycles at the minimum reset length, which a slow poll misses.
      - medium
@@ -312,7 +312,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
    * - L4
      - The plan had no verification or sign-off plan: no equivalence, no directed tests, no scan flush or hold check, no [frozen] exceptions and no check of the base layers.
      - medium
-     - The specification's Verification subsection and signoff/cre_metal.toml give them.
+     - Cantaloupe-CRE specification, Late start flag (release 1.3), Verification, and signoff/cre_metal.toml give them.
      - ``signoff run signoff/cre_metal.toml``
    * - L5
      - The mask change list was undefined, and the tie nets of release 1.2 run on M2 to M6.
@@ -328,7 +328,7 @@ Testbench runs are named by their plusargs (``+test=NAME``) in design.json. Mode
      - The rule for the new hop did not exclude a hop out of a synchronizer's first stage. Release 1.0's stitching already has one such hop: ``u_cdc/u_core_reset_sync/stage1`` drives the scan input of ``u_cdc/u_config_acknowledge_sync/stage1``, against the specification's rule that each first stage is followed directly by its second.
      - minor
      - The fix never takes a hop out of a first stage. The existing hop is listed as an open item, since only a new stitching can change it, and in functional mode the scan input is not selected, so it adds no metastable path.
-     - map step of the fix (hop between two address registers); open item in the README
+     - map step of the fix (hop between two address registers), and the open items of the README's Status section
    * - L8
      - The plan's example of an existing term, the net that enables the START clock gate, also carries the fabric reset.
      - minor

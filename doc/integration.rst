@@ -511,7 +511,7 @@ Placement
 
 A grid of groups reaches the whole standard-cell area: two columns in the lane channel at x = 33.0 um and 63.7 um, from y = 8 um to 136 um at a pitch of 16 um, and four groups in the north strip at y = 152 um. The other 18 groups add density where the control logic is: eight more in the north strip, where the register port, the crossings and the counters sit (four at y = 146 um and four at y = 156.5 um), three over the tracker, four along the retire unit on the channel's east side and three in the middle of the channel. The group targets and regions are listed in spare/groups.tsv.
 
-Each cell takes the free run of fill cells nearest its group's target that is long enough for it, first within 4 um and else within 6 or 8 um, and only that fill is removed. A run never lies in a macro halo or on a site of a slice column (Slice placement script). Each cell prefers a place that ends on a fill cell's edge, and where it does not, the site left over gets a new filler. No other cell moves, and no placer runs. The stage measures, for every cell type, the worst distance from the centre of any standard-cell site of the core to the centre of the nearest spare of that type, and fails above 20 um. It also lists the groups with a cell beyond 4 um of the target.
+Each cell takes the free run of fill cells nearest its group's target that is long enough for it, first within 4 um and else within 6, 8, 10 or 12 um, and only that fill is removed. A run never lies in a macro halo or on a site of a slice column (Slice placement script). Each cell prefers a place that ends on a fill cell's edge, and where it does not, the site left over gets a new filler. No other cell moves, and no placer runs. The stage measures, for every cell type, the worst distance from the centre of any standard-cell site of the core to the centre of the nearest spare of that type, and fails above 20 um. It also lists the groups with a cell beyond 4 um of the target.
 
 Ties and names
 ~~~~~~~~~~~~~~
@@ -530,12 +530,12 @@ A fix cuts a spare's input from its tie net and routes it to the functional net.
 * Clock. A spare flop joins the ``clk`` tree on the nearest leaf net whose registers it will work with, which adds one load of about 0.6 fF to that leaf. Where the new flop needs its own enable, the group's clock gate takes its clock from the nearest tree net that already drives clock gates, as the retire stall ECO did. Every leaf of the tree is driven by a buffer behind its gate, so put the group's BUFx2 between the gate and the flop, or the flop is clocked one buffer stage early and loses hold. Check the leaf's insertion and slew with the own clock report and hold at FF afterwards. ``hclk`` flops exist only in the north strip, so a spare flop on ``hclk`` must sit there.
 * Reset. No flop has an asynchronous reset. A spare flop takes its reset through a spare gate on its D pin, from the nearest buffer of its domain's synchronous reset net: ``core_reset`` for ``clk``, ``fabric_reset`` for ``hclk``, and the ``hclk`` copy of the core reset (``u_cdc/core_reset_synced``) for the snapshot flops. Neither reset net reaches far into the channel's east side, so a fix there may need a buffer from a group to reach it.
 * Scan. A spare flop enters a chain of its own clock between two neighbouring flops: the earlier flop's QN goes to the spare's SI and the spare's QN to the later flop's SI, and its SE joins the nearest leaf of the scan enable tree. The chain then grows by one flop and its polarity behind the spare flips, which the test program must follow (Test). Chain 7 is the only ``hclk`` chain. A spare clock gate that a fix uses must also have its SE moved to the scan enable tree, because every clock gate is held open in shift by ``scan_en``, and a gate left with SE tied low stops its flops in shift. A spare flop that stays off the chains keeps SE and SI tied low and costs its fault coverage.
-* Routing. Route the changed nets in the final database itself, not in a copy. Clear the global-route guides of every net, give the changed nets alone a guide over their pins on M1 to M7, and destroy their old wires, because the detailed router keeps a wire that it finds and then leaves a new pin unconnected. The router then reads every other wire as it stands, with all of its rules, and reroutes only the guided nets. A tie net that loses a pin is one of them: it is routed again as a whole, so every pin left on it stays connected. Compare every other net's wire and every cell with the start afterwards. The router writes back some wires that it only read, the clock trunks among them, with the same shapes but without the taper marks of their non-default rule, so write the start's encoding of those wires back as well.
+* Routing. Route the changed nets in the final database itself, not in a copy. Clear the global-route guides of every net, give the changed nets alone a guide over their pins on M1 to M7 (M1 only for pin access, since the signal layers are M2 to M7), and destroy their old wires, because the detailed router keeps a wire that it finds and then leaves a new pin unconnected. The router then reads every other wire as it stands, with all of its rules, and routes only the guided nets. A tie net that loses a pin is one of them: it is routed again as a whole, so every pin left on it stays connected. Compare every other net's wire and every cell with the start afterwards. The router writes back some wires that it only read, the clock trunks among them, with the same shapes but without the taper marks of their non-default rule, so write the start's encoding of those wires back as well.
 
 The START_LATE fix of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 makes the first fix with the spares, STATUS.START_LATE (Cantaloupe-CRE specification, Late start flag). ``make metal`` builds it into build/metal from release 1.2's final database. The stage resynthesizes the patched sources and compares the netlist with release 1.1's, endpoint by endpoint: of 13,726 endpoints, 3 changed (the new register's clock and data, and ``ahb_hrdata[2]``) and 2,022 were restructured but equal in simulation, so the fix is exactly one flop and the read bit. It then finds every input term by simulating the final netlist over 4,096 patterns and takes each gate from the free spare of its kind nearest its inputs.
+Release 1.3 makes the first fix with the spares, STATUS.START_LATE (Cantaloupe-CRE specification, Late start flag). ``make metal`` builds it into build/metal from release 1.2's final database. The stage resynthesizes the patched sources and compares the netlist with release 1.1's, endpoint by endpoint. Of 13,726 endpoints, 3 changed (the new register's clock and data, and ``ahb_hrdata[2]``) and 2,022 were restructured but equal in simulation, so the fix adds one flop and changes the read bit. It then finds every input term by simulating the final netlist over 4,096 patterns and takes each gate from the free spare of its kind nearest its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -595,12 +595,12 @@ The block has eight scan chains of scan flops: chains 0 to 6 on ``clk`` and chai
 Open items
 ----------
 
-The block passed sign-off and the project's own checks in the release 1.0 run, and the following remain open:
+Release 1.3 passed sign-off and the project's own checks (run record Release 1.3), and the following remain open:
 
-* The setup margin is thin: +16.7 ps at SS in ``func``, from the receive input ``rx_data_valid`` to the enable of a tracker slot's clock gate (see Port budgets).
+* The setup margin is thin. Release 1.3 has +14.1 ps at SS in ``func``, from the receive input ``rx_data_valid`` to the enable of a tracker slot's clock gate (see Port budgets).
 * One mutant survives the sign-off mutant run: bank 0 macro 0's write enable stuck at 1. It rewrites the last written word with the same data, so no test at the ports can tell it apart. Only the project's own write-port check, which compares every macro write with the writes that accepted beats owe, catches it (run record Window write-port check).
 * The macros have a typical view only, so their timing, their power and the IR drop are estimates (see Estimates from the macros' typical view).
-* Sign-off's DRC deck draws 36 of the die's 170 windows in a run, and the release 1.0 layout was checked in that one draw, so its other 134 windows have not been checked.
+* Sign-off's DRC deck draws 36 of the die's 170 windows in a run. Release 1.3's layout was checked in sign-off's draw and in further draws with other seeds, which together still leave windows along the west and east edges unchecked (run record Release 1.3, DRC).
 * The scan flush simulation through every chain and the four-state reset checks, on the RTL and on the final netlist, run without cell delays.
 * The metal-only fix procedure for the spare cells (Spare cells) has been used once, for the START_LATE fix of release 1.3, which takes no clock gate. Its hold check behind a spare clock gate is still to be run.
 * The protocol model of the pipeline is cut down to finish in about 150 s. It sends tokens in order with each token's rows back to back, sends at most one row for a full slot and no row outside the window, and models neither a change of ENABLE nor a reset (Cantaloupe-CRE protocol models).
