@@ -201,7 +201,7 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - patched synthesis, spare mapping, routing of the 35 changed nets, check, final, GDS, views
      - +3.5 (stage check, flow constraints)
      - 0
-     - +11.4
+     - +11.4 (FF, stage check)
      - n/a
      - 239, 9, then 0 router markers
      - 6,055.8
@@ -223,16 +223,46 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - n/a
      - n/a
      - n/a
-     - 0 on 137 of 170 windows, all 16 that the fix changed
+     - 0 on 137 of 170 windows, all 13 that the fix changed
+     - 6,055.8
+     - Release 1.3
+   * - DRC draws of release 1.3, seeds 65 to 91, 4 cores each
+     - 5001353 (final build)
+     - drc only, 27 draws passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, with the earlier draws on 144 of 170 windows, 8,3 reached, 9,14 not
      - 6,055.8
      - Release 1.3
    * - one-invocation clean run of all four releases, fresh clone, ``make -k -j2 signoff THREADS=8``
      - fe6615c
-     - started 22:53; release 1.0 built and signed off (SIGNOFF PASS, 31 checks), release 1.1 built, and the spare stage of release 1.2 started at 00:04 in the same invocation; stopped by the end of the session, so not a release run
+     - started 22:53, release 1.0 built and signed off (SIGNOFF PASS, 31 checks), release 1.1 built, and the spare stage of release 1.2 started at 00:04 in the same invocation. Stopped before the spare stage finished, so not a release run
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+     - Release 1.3
+   * - release run of all four releases, fresh clone, empty build folder, ``make -k -j2 signoff THREADS=8`` in one invocation
+     - 1a269d7
+     - releases 1.0 to 1.3 built, SIGNOFF PASS for cre (31 checks), cre_eco, cre_spare and cre_metal (32 each), own checks pass on all four databases, hand-off test 152 passed 3 times, 2 h 52 min. Same DEF, netlist, views and figures as the in-place build
+     - +14.1
+     - 0
+     - +11.4 (FF)
+     - n/a
+     - 0 on sign-off's draw
+     - 6,055.8
+     - Release 1.3
+   * - ``signoff run signoff/cre_metal.toml --release`` on that build
+     - 1a269d7
+     - SIGNOFF PASS, 32 checks, nothing open, 10 min
+     - +14.1
+     - 0
+     - +11.4 (FF)
+     - n/a
+     - 0 on sign-off's draw
+     - 6,055.8
      - Release 1.3

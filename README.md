@@ -2,7 +2,7 @@
 
 Cantaloupe-CRE is the combine receive engine of an MoE accelerator's all-to-all: for one 64-element slice of the hidden dimension it multiplies each expert's row by its gate, adds it into the token's slot of a 32-token reorder window held in eight 128x64 register-file macros, and sends each token's sums as BF16 in token order once all of its top-k rows have arrived. It is built flat in ASAP7 at 900 MHz, from SystemVerilog to GDS, with OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after it.
 
-**Release 1.3** adds STATUS bit 2, START_LATE, a sticky flag that a START write sets when it arrives after the head pointer has loaded, built as the block's first metal-only fix on release 1.2's final database (Cantaloupe-CRE specification, Late start flag; Cantaloupe-CRE integration, The START_LATE fix of release 1.3). It takes 15 spare cells (one scan flop and 14 gates) of four north-strip groups, reroutes 35 nets on M2 to M7, and changes no cell of the base layers: the GDS differs from release 1.2's on M1 to M7 and V1 to V6 only. Its sign-off configuration is signoff/cre_metal.toml. Release 1.3 is not yet declared: it has been built and signed off in place (below), and its one-invocation clean run is still to be made.
+**Release 1.3** is commit 1a269d7. It adds STATUS bit 2, START_LATE, a sticky flag that is set when a START write arrives while the fabric side sees the core running, so that software can see a start that waits for the next core reset. It is built as the block's first metal-only fix on release 1.2's final database (Cantaloupe-CRE specification, Late start flag; Cantaloupe-CRE integration, The START_LATE fix of release 1.3). It takes 15 spare cells (one scan flop and 14 gates) of four north-strip groups, reroutes 35 nets on M2 to M7, and changes no cell of the base layers: the GDS differs from release 1.2's on M1 to M7 and V1 to V6 only. Its sign-off configuration is signoff/cre_metal.toml. The commits after 1a269d7 add only run records, documentation and regenerated figure files.
 
 **Release 1.2** is commit 20a463d: 600 spare cells in 40 groups, placed as an ECO on release 1.1's final database that changes no cell, connection or wire of it (Cantaloupe-CRE integration, Spare cells). **Release 1.1** is commit 5e6660a: the read-only register RETIRE_STALLS (offset 0x20), a functional ECO on release 1.0's final database (Cantaloupe-CRE specification, Retire stall counter). **Release 1.0** is commit 69c9550. Their views are in views/release-1.2, views/release-1.1 and views/release-1.0, and each configuration's rebuilt check passes against its in-place build (run records Release 1.0 to Release 1.3).
 
@@ -12,7 +12,7 @@ The picture shows release 1.3's final layout (`make picture`): the two macro col
 
 ## Targets
 
-Measured figures come from the sign-off of each release's configuration (runs/figures, written by `make figures` from each build's own reports). Release 1.3's come from the in-place build of commit 5001353, whose views commit b9a9010 adds (run record Release 1.3), release 1.2's from the clean build of commit 20a463d (run record Release 1.2).
+Measured figures come from the sign-off of each release's configuration (runs/figures, written by `make figures` from each build's own reports). All four columns come from the release run of commit 1a269d7, one invocation of `make -k -j2 signoff THREADS=8` in a fresh clone with an empty build folder (run record Release 1.3, Release run), apart from the DRC windows, which name their draws. That run gave the same sign-off figures as the earlier in-place builds and the release 1.2 clean build.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 | --- | --- | --- | --- | --- | --- |
@@ -22,39 +22,50 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 | Uncontended throughput | 1000 beats per 1000 cycles | 1000 (bench `uncontended`) | 1000 | 1000 | 1000 |
 | clk insertion delay, skew | at most 350 ps, 80 ps | 316.1 ps latest sink, 32.0 ps skew at SS (own clock report); sign-off 265.1 ps mean, 29.2 ps skew | 316.1 ps, 32.0 ps | 316.1 ps, 32.0 ps | 316.1 ps, 31.9 ps |
 | hclk insertion delay, skew | at most 350 ps, 80 ps | 134.5 ps latest sink, 32.4 ps skew at SS, 215 sinks (own clock report); sign-off 106.9 ps mean | 134.2 ps, 32.2 ps | 134.2 ps, 32.2 ps | 122.3 ps, 20.3 ps |
-| Clock-path slew | at most 75 ps at every tree pin and corner | 61.8 ps worst tree pin (SS); clock-pin slew 28.8 ps at TT; no unused spare on either tree | 61.8 ps | 61.8 ps | 60.9 ps |
+| Clock-path slew | at most 75 ps at every tree pin and corner | 61.8 ps worst tree pin (SS), clock-pin slew 28.8 ps at TT, no unused spare on either tree | 61.8 ps | 61.8 ps | 60.9 ps |
 | Port registers near the mean arrival | within 56 ps | 17.5 ps | 17.4 ps | 17.4 ps | 14.2 ps |
 | SLVT share | at most 28% of cells | 0.01% of 45,407 cells (own check) | 0.01% | 0.01% | 0.01% |
-| Static IR drop | at most 3% per rail, 2 mW per macro | 2.34% (16.4 mV) | 2.34% | 2.34% | 2.34% |
+| Static IR drop | at most 3% per rail, with 2 mW per macro as an estimate | 2.34% (16.4 mV) | 2.34% | 2.34% | 2.34% |
 | Lane register sites | within 2 um after routing | 0.000 um worst of 2,888 bits (own check) | same | same | same |
 | Routing | signal M2 to M7, supply M8 and M9 | M2 to M7, 0 markers | same | same | same |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 24 more (seeds 41 to 64), 137 of 170 windows, all 16 that the fix changed (run record Release 1.3); LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
-| Cells | ceiling 78,000 | 37,920 synthesized (patched sources), 45,407 placed, 6,055.8 um2 | 45,407 placed | 38,010, 44,807 | 37,494, 44,397 |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 51 more (seeds 41 to 91), 144 of 170 windows, all 13 that the fix changed (run record Release 1.3), LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
+| Cells | ceiling 78,000 | 37,920 synthesized (patched sources, without the eight macros), 45,407 placed, 6,055.8 um2 | 45,407 placed | 38,010, 44,807 | 37,494, 44,397 |
 | Outline | at most 15,700 um2 | die 96.66 x 161.46 um (15,607 um2), frozen | same | same | same |
 | Power | no limit | 70.8 mW on the workload at TT | 70.8 mW | 70.8 mW | 70.8 mW |
-| ECO size | release goals | 0 cells added, removed, resized or moved; 35 nets rerouted (bound 35); 15 spares used | 600 added, 80 nets rerouted | 497 added, 918 nets rerouted | |
-| Masks changed | metal and via only | M1 to M7 and V1 to V6; no base layer (GDS XOR with release 1.2) | | | |
-| Spare reach | every site within 20 um of each spare type | 585 spares left, worst 19.01 um (SDFHx1), 18.70 um (ICGx4) | 19.01 um, 18.70 um | | |
+| ECO size | release goals | 0 cells added, removed, resized or moved, 35 nets rerouted (bound 35), 15 spares used | 600 added, 80 nets rerouted | 497 added, 918 nets rerouted | |
+| Masks changed | metal and via only | M1 to M7 and V1 to V6, no base layer (GDS XOR with release 1.2) | | | |
+| Spare reach | every site within 20 um of each spare type (Cantaloupe-CRE integration, Spare cells) | 585 spares left, worst 19.01 um (SDFHx1), 18.70 um (ICGx4) | 19.01 um, 18.70 um | | |
 
 ## Status
 
-Closed: the specification, interface and review table (R1 to R9, S1 to S4, C1 to C7, H1 to H6, E1 to E7, G1 to G4, P1 to P9, K1 to K5 and L1 to L9); both protocol models (`make model`); the RTL at `LANES = 8`; the reference model and the testbench; the flow from synthesis to GDS and the hand-off views; releases 1.0, 1.1 and 1.2; and release 1.3's fix stage and its sign-off in place. signoff/pending is empty.
+Release 1.3 is signed off. In its release run (run record Release 1.3, Release run), one invocation of `make -k -j2 signoff THREADS=8` in a fresh clone of commit 1a269d7 with an empty build folder rebuilt releases 1.0 to 1.3 in 2 h 52 min. It gave SIGNOFF PASS for signoff/cre.toml (31 checks), signoff/cre_eco.toml, signoff/cre_spare.toml and signoff/cre_metal.toml (32 checks each), each compared with its record. The own checks passed on all four databases, and the hand-off test gave 152 passed and 0 failed for releases 1.1 to 1.3. `signoff run signoff/cre_metal.toml --release` then ended SIGNOFF PASS with 32 checks on that build, with nothing open. The clean build has the same DEF, netlist and views as the in-place build for every release. Its SPEF and GDS files differ only in their dates. signoff/pending is empty.
 
-Release 1.3 was signed off on the in-place build of commit 5001353, with its views as committed in b9a9010: `signoff run signoff/cre_metal.toml -j 8` ended SIGNOFF PASS with 32 checks (frozen 8 of 8 against release 1.2 with the base layers kept, equivalence 6 of 6 against the resynthesized patched sources, goals 8 of 8, seven planted faults, rebuilt 9 of 9, record 18 of 18), and `make metal-checks` passed all eight own checks on its database, among them the scan flush with chain 7 at 215 flops and the mask list. The findings of the review of release 1.2 are answered: the slice list has a rule, so one invocation reaches every stage (K1: a one-invocation run in a fresh clone reached the spare stage of release 1.2 before the session ended; the full run is still to be made); the fix routes in the final database with every start wire under the router's full rules and needs no rounds (K2); release 1.3 changes no input of an earlier stage, so `make -n signoff` in the in-place build writes no key and starts no stage (K3); row P6 is corrected (K4); and the double reads of spare/repair.tcl wait for the next change of the spare stage (K5). Release 1.2 was signed off from a clean clone in three invocations (run record Release 1.2). Its layout does not change with the K1 fix, because the rule adds no key. After that change, `signoff run` on signoff/cre_eco.toml and signoff/cre_spare.toml ended SIGNOFF PASS with 32 checks each on the in-place builds, and with release 1.2's views moved to views/release-1.2, the rebuilt check passed 9 of 9 for each of releases 1.0, 1.1 and 1.2. `.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898 and in 624 s at 7e407ac, which runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
+Closed: the specification, interface and review table (R1 to R9, S1 to S4, C1 to C7, H1 to H6, E1 to E7, G1 to G4, P1 to P9, K1 to K4 and L1 to L9), both protocol models (`make model`), the RTL at `LANES = 8`, the reference model and the testbench, the flow from synthesis to GDS and the hand-off views, and releases 1.0 to 1.3.
+
+The findings of the review of release 1.2 are answered as follows.
+
+- K1: the slice list has a rule as an output of placement. The release run reached every stage in one invocation, and release 1.2's layout did not change, because the rule adds no key.
+- K2: the fix routes in the final database with every start wire under the router's full rules. It reached 0 markers in three router passes and needs no rounds.
+- K3: release 1.3 changes no input of an earlier stage. `make -n signoff` in the in-place build wrote no key and started no stage, and the rebuilt check of each earlier configuration passed 9 of 9 in the release run.
+- K4: row P6 of the review table is corrected.
+- K5 is left open on purpose. The double reads of spare/repair.tcl wait for the next change of the spare stage, because a change now would rebuild release 1.2.
+
+`.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898 and in 624 s at 7e407ac. Since ea1b898 it runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
 
 Open, each with its figure and reason:
 
-- Release 1.3 is not declared. The clean run that the release needs, `make -k -j2 signoff THREADS=8` in one invocation from a fresh clone with an empty build folder, followed by `signoff run signoff/cre_metal.toml --release`, has not been made, and it is also the run that shows K1 closed.
-- DRC: sign-off's draw and 24 more (seeds 41 to 64) on release 1.3's layout passed and reached all 16 windows that the fix changed and 137 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0 and 1,14 were reached, and 8,3 and 9,14 were not.
-- The spare stage of release 1.2 passed only in round 8 of 8 with the scratch router. It is kept as it is, because its inputs do not change, and release 1.3's stage does not use that method.
-- Chain 7 has, since release 1.0's stitching, a hop from ``u_cdc/u_core_reset_sync/stage1`` to ``u_cdc/u_config_acknowledge_sync/stage1``, against the specification's rule that each synchronizer's first stage is followed directly by its second (finding L7). Only a new stitching can change it, and in functional mode the scan input is not selected, so it adds no path from the first stage. The floorplan check's synchronizer test did not see it, because it counts a first stage only when its QN drives the second stage's D directly, and here an inverter sits between them, so it judged 6 first stages and skipped this one.
-- The set and clear of START_LATE on one edge cannot happen on the bus, so only the register-port unit test, which forces both decodes, and the reference model's test check that the set wins.
-- Twenty-one spare groups have a cell beyond 4 um of their target, up to 10.9 um.
-- Setup margin is thin: +14.1 ps at SS after 8 ps of uncertainty and 5% OCV, on the path from `rx_data_valid` to a tracker slot's clock-gate enable. Sign-off's reference register for the receive budget moved again with the fix's wires, which accounts for the change from release 1.2's +12.7 ps. Hold at FF is +11.4 ps, on a scan hop into a status-word flop.
-- The scan flush traces a copy of the database without the tied idle spare flops (79 in release 1.3), because the chain tracer stops on any flop that no chain reaches; the flush simulation still runs the full netlist.
+- DRC: sign-off's draw and 51 more (seeds 41 to 91) on release 1.3's layout passed. They reached all 13 windows that the fix changed and 144 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0, 1,14 and 8,3 were reached (8,3 by seeds 86 and 89), and 9,14 was not. The 26 windows that no draw reached lie in the west and east edge columns over the macros, with one (8,4) beside the east column, where the draw seldom falls.
+- K5: spare/repair.tcl still reads the constraints and both corners' parasitics twice.
+- The spare stage of release 1.2 passed only in round 8 of 8 with the scratch router, in the release run as in every earlier build. It is kept as it is, because its inputs do not change, and release 1.3's stage does not use that method.
+- Chain 7 has, since release 1.0's stitching, a hop from ``u_cdc/u_core_reset_sync/stage1`` to ``u_cdc/u_config_acknowledge_sync/stage1``, against the specification's rule that each synchronizer's first stage is followed directly by its second (finding L7). Only a new stitching can change it. In functional mode the scan input is not selected, so the hop adds no path from the first stage. The floorplan check's synchronizer test counts a first stage only when its QN drives the second stage's D directly. Here an inverter sits between them, so the test judged 6 first stages and skipped this one.
+- The set and clear of START_LATE on one edge cannot happen on the bus. Only the register-port unit test, which forces both decodes, and the reference model's test check that the set wins.
+- The fabric_reset net (60 loads) and the hclk leaf of the new flop were rerouted whole, because the router leaves a new pin unconnected on a net whose wire it keeps.
+- Twenty-one spare groups have a cell beyond 4 um of their target, up to 10.9 um from the target to the cell's centre (the search widens in steps up to 12 um).
+- Setup margin is thin. Release 1.3 has +14.1 ps at SS after 8 ps of uncertainty and 5% OCV, on the path from `rx_data_valid` to a tracker slot's clock-gate enable. Sign-off's reference register for the receive budget moved again with the fix's wires, which accounts for the change from release 1.2's +12.7 ps. Hold at FF is +11.4 ps, on a scan hop into a status-word flop.
+- The scan flush traces a copy of the database without the tied idle spare flops (79 in release 1.3), because the chain tracer stops on any flop that no chain reaches. The flush simulation still runs the full netlist.
 - The global-route estimate still reads the wide trunk and H-tree wires fast, so release 1.0's routing ECO repairs hold on 141 endpoints (run record Closure, C5).
 - One mutant survives the sign-off mutant run of every release (bank 0 macro 0's write enable stuck at 1). Only the own write-port test (`tests/write_ports/run.sh`) catches it.
-- The sign-off bench cannot show that a clear wins over a retire stall in the same cycle, nor reach saturation. Only the fabric unit test on the patched sources checks both.
+- The sign-off bench cannot show that a clear wins over a retire stall in the same cycle, nor reach saturation. Only the register-port unit test on the patched sources checks both.
 - The macros have only a typical view, so macro timing (under a 10% derate) and macro power are estimates.
 - The four-state checks and the scan flush are zero-delay simulations. The netlist four-state check judges the five control outputs only.
 - The chip-level derates for the timing models were checked on a wrapper of the block alone, not on a chip netlist (Cantaloupe-CRE integration, On-chip variation at the chip).
@@ -97,7 +108,7 @@ It runs the reference model's tests and the lane, register-port and window write
 | `make unit-tests` | reference model, lane, register-port and write-port tests |
 | `make bench` | testbench, coverage and mutants under sign-off |
 
-All results go to build/, which make creates as a plain folder when it is absent and which git ignores. To keep builds on another disk, make build a link to a folder there before the first make (for example `mkdir -p /var/cache/cre-build && ln -s /var/cache/cre-build build`). Each stage runs only when the content of its inputs has changed, so a checkout laid anew over a kept build folder runs nothing. From an empty build folder on this machine's 15 cores, releases 1.0 and 1.1 to GDS, views, path reports and the ECO report took 86 minutes at `THREADS=8`, the spare stage of release 1.2 takes about 80 minutes more for its eight rounds, and release 1.3's fix stage about 40 minutes to GDS and views, with other runs beside it. The four sign-offs, own checks and hand-off tests take about 20 minutes each, with at most about 9 GB of memory in detailed routing.
+All results go to build/, which make creates as a plain folder when it is absent and which git ignores. To keep builds on another disk, make build a link to a folder there before the first make (for example `mkdir -p /var/cache/cre-build && ln -s /var/cache/cre-build build`). Each stage runs only when the content of its inputs has changed, so a checkout laid anew over a kept build folder runs nothing. From an empty build folder on this machine's 15 cores, `make -k -j2 signoff THREADS=8` took 2 h 52 min and at most 9.7 GB of memory in the release run of commit 1a269d7. Releases 1.0 and 1.1 reached their final databases after 66 minutes, the spare stage of release 1.2 took 58 minutes more for its eight rounds, and release 1.3's fix stage 13 minutes to its final database, each with sign-off runs beside it. Each sign-off run takes 10 to 25 minutes, depending on what runs beside it.
 
 ## Documents
 
