@@ -211,6 +211,8 @@ The spare stage of release 1.2 started in the same invocation, so the rule for t
 
 The clean build equals the in-place build. The final DEF and netlist of all four releases are byte-identical, the SPEF files differ only in their date line, and the GDS files differ only in the dates of their library and structure records (a record-by-record comparison with those dates blanked gave equal digests). The views (LEF, timing models, constraints and netlist) of all four releases are byte-identical, and every sign-off figure of the four reports equals the record in runs/signoff.csv. ``make figures`` in the clone wrote the same release 1.2 and 1.3 figure files as committed, and release 1.0 and 1.1 files that differ only in the wording of two own checks that gained a spare clause after those files were written. They are committed from this run.
 
+``.ci/run``, in a fresh clone of e69e1b0 (the commit that declares release 1.3) with HOME unset, passed in 592 s.
+
 An earlier one-invocation run, in a fresh clone of commit fe6615c, was stopped after the spare stage of release 1.2 had begun. It built and signed off release 1.0 (SIGNOFF PASS, 31 checks) and built release 1.1 before that.
 
 Then ``signoff run signoff/cre_metal.toml -j 8 --release --out build/signoff/cre_metal_release`` ran in the same clone on that build, from 03:41 to 03:51 (10 min 17 s). It ended SIGNOFF PASS with 32 checks under the release bars, with nothing open:
