@@ -158,7 +158,7 @@ Setup moved by 1.4 ps on the same tracker path, because sign-off's reference reg
 DRC
 ---
 
-The fix's wires reach 13 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` on the final build, with release 1.1's database as the spare input, so that only the fix's changes count). They come from the 35 rerouted nets. An earlier list, made before the final build, counted 36 nets and 16 windows, a superset of these 13. Sign-off's own draw and 51 extra draws (seeds 41 to 91) all passed with 0 violations (12,372 to 14,474 stock markers a draw, not judged). Seeds 41 to 52 ran on the second build (commit ea1b898), whose GDS equals the final one on every layer, and seeds 53 to 91 on the final build. Seeds 65 on ran at 4 cores each, about 5 minutes a draw. Together the draws checked 144 of the 170 windows and all 13 that the fix changed (runs/drc_windows_13.txt). Of the four windows that no draw of release 1.2 reached, and which the fix leaves as they were, 2,0, 1,14 and 8,3 were checked (8,3 by seeds 86 and 89), and 9,14 was not. The 26 windows that no draw reached lie in the west and east edge columns over the macros, with one (8,4) beside the east column, where the draw seldom falls (9,14 was in none of 52 draws).
+The fix's wires reach 13 of the 170 windows, all in the north strip (runs/drc_needed_13.txt, from ``scripts/drc_needed.py`` on the final build, with release 1.1's database as the spare input, so that only the fix's changes count). They come from the 35 rerouted nets. An earlier list, made before the final build, counted 36 nets and 16 windows, a superset of these 13. Sign-off's own draw and 63 extra draws (seeds 41 to 103) all passed with 0 violations (12,334 to 14,712 stock markers a draw, not judged). Seeds 41 to 52 ran on the second build (commit ea1b898), whose GDS equals the final one on every layer, and seeds 53 to 103 on the final build. Seeds 65 on ran at 4 cores each, about 5 minutes a draw. Together the draws checked 145 of the 170 windows and all 13 that the fix changed (runs/drc_windows_13.txt). Of the four windows that no draw of release 1.2 reached, and which the fix leaves as they were, 2,0, 1,14 and 8,3 were checked (8,3 by seeds 86 and 89), and 9,14 was not. The 25 windows that no draw reached all lie in the west and east edge columns over the macros, where the draw seldom falls (9,14 was in none of 64 draws).
 
 Views
 -----

@@ -226,14 +226,14 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on 137 of 170 windows, all 13 that the fix changed
      - 6,055.8
      - Release 1.3
-   * - DRC draws of release 1.3, seeds 65 to 91, 4 cores each
+   * - DRC draws of release 1.3, seeds 65 to 103, 4 cores each
      - 5001353 (final build)
-     - drc only, 27 draws passed
+     - drc only, 39 draws passed
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0, with the earlier draws on 144 of 170 windows, 8,3 reached, 9,14 not
+     - 0, with the earlier draws on 145 of 170 windows, 8,3 reached, 9,14 not
      - 6,055.8
      - Release 1.3
    * - one-invocation clean run of all four releases, fresh clone, ``make -k -j2 signoff THREADS=8``

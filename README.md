@@ -28,7 +28,7 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 | Static IR drop | at most 3% per rail, with 2 mW per macro as an estimate | 2.34% (16.4 mV) | 2.34% | 2.34% | 2.34% |
 | Lane register sites | within 2 um after routing | 0.000 um worst of 2,888 bits (own check) | same | same | same |
 | Routing | signal M2 to M7, supply M8 and M9 | M2 to M7, 0 markers | same | same | same |
-| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 51 more (seeds 41 to 91), 144 of 170 windows, all 13 that the fix changed (run record Release 1.3), LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
+| DRC, LVS | kit deck, no class beyond a stock block's | DRC 0 violations in sign-off's draw and 63 more (seeds 41 to 103), 145 of 170 windows, all 13 that the fix changed (run record Release 1.3), LVS pass | 130 of 170 windows over 15 draws | 36 windows | 123 of 170 windows |
 | Cells | ceiling 78,000 | 37,920 synthesized (patched sources, without the eight macros), 45,407 placed, 6,055.8 um2 | 45,407 placed | 38,010, 44,807 | 37,494, 44,397 |
 | Outline | at most 15,700 um2 | die 96.66 x 161.46 um (15,607 um2), frozen | same | same | same |
 | Power | no limit | 70.8 mW on the workload at TT | 70.8 mW | 70.8 mW | 70.8 mW |
@@ -54,7 +54,7 @@ The findings of the review of release 1.2 are answered as follows.
 
 Open, each with its figure and reason:
 
-- DRC: sign-off's draw and 51 more (seeds 41 to 91) on release 1.3's layout passed. They reached all 13 windows that the fix changed and 144 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0, 1,14 and 8,3 were reached (8,3 by seeds 86 and 89), and 9,14 was not. The 26 windows that no draw reached lie in the west and east edge columns over the macros, with one (8,4) beside the east column, where the draw seldom falls.
+- DRC: sign-off's draw and 63 more (seeds 41 to 103) on release 1.3's layout passed. They reached all 13 windows that the fix changed and 145 of 170 in all (runs/drc_needed_13.txt, runs/drc_windows_13.txt). Of release 1.2's four unreached windows, whose layout release 1.3 leaves as it is, 2,0, 1,14 and 8,3 were reached (8,3 by seeds 86 and 89), and 9,14 was not. The 25 windows that no draw reached all lie in the west and east edge columns over the macros, where the draw seldom falls.
 - K5: spare/repair.tcl still reads the constraints and both corners' parasitics twice.
 - The spare stage of release 1.2 passed only in round 8 of 8 with the scratch router, in the release run as in every earlier build. It is kept as it is, because its inputs do not change, and release 1.3's stage does not use that method.
 - Chain 7 has, since release 1.0's stitching, a hop from ``u_cdc/u_core_reset_sync/stage1`` to ``u_cdc/u_config_acknowledge_sync/stage1``, against the specification's rule that each synchronizer's first stage is followed directly by its second (finding L7). Only a new stitching can change it. In functional mode the scan input is not selected, so the hop adds no path from the first stage. The floorplan check's synchronizer test counts a first stage only when its QN drives the second stage's D directly. Here an inverter sits between them, so the test judged 6 first stages and skipped this one.
