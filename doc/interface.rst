@@ -87,6 +87,8 @@ All inputs except the two resets are synchronous to the clock named in the table
      - see Test
      - scan chains
 
+``clk`` and ``hclk`` may run at any frequency up to their nominal 900 MHz and 500 MHz, for which the block is timed. The function does not depend on the clock frequencies or their ratio, since both crossings are handshakes. Bounds given in ``hclk`` cycles hold at the nominal frequencies. Either clock may stop outside reset, with no high or low phase shorter than at its nominal frequency. While a clock is stopped, its side sends no new word, the other side keeps the last word that it has captured, and the bounds in ``hclk`` cycles do not apply. Both clocks must run during reset (see Resets).
+
 A transfer on a valid/ready port completes on a rising ``clk`` edge at which both valid and ready are high. Once valid is high, the sender must hold valid and the data until the transfer completes. Ready may rise and fall in any cycle.
 
 Receive port
@@ -146,7 +148,7 @@ Slot rules, for a row with d from 0 to 31, applied in this order when its first 
 
 Sums follow arrival order: each element's sum is ((p1 + p2) + p3) + ..., where pi is the product of the i-th accepted row of the token. A token is retired once its slot is valid and all of its top-k rows have been written, that is, once the last beat of its last row has left the pipeline. A token that never receives a row is never retired, and holds the head for good.
 
-The sender must obey two rules, and the block is only specified for traffic that obeys them (a testbench checks its own traffic against them):
+The sender must obey three rules, and the block is only specified for traffic that obeys them (a testbench checks its own traffic against them):
 
 * Every token from the start token on receives at least one row.
 * Every row of token t is sent before any row of token t+32 or later.
@@ -164,7 +166,7 @@ Tokens leave in token order, starting at the start token, eight beats each, with
 Registers
 ---------
 
-The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a 32-bit access to the word that contains ``ahb_haddr`` (``ahb_hsize`` and the low two address bits are ignored). ``ahb_hresp`` is always OKAY. Reads of unmapped addresses return 0, and writes to them are ignored. A transfer has no wait state, except right after the fabric reset (see Resets).
+The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a 32-bit access to the word that contains ``ahb_haddr`` (``ahb_hsize`` and the low two address bits are ignored). ``ahb_hresp`` is always OKAY. Reads of unmapped addresses return 0, and writes to them are ignored. Bits that the register map does not name read 0, and writes to them are ignored. A transfer has no wait state, except right after the fabric reset (see Resets).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -230,11 +232,11 @@ The register port is an AHB-Lite slave on ``hclk``. Every transfer is taken as a
      - 0
      - core cycles in which ``tx_valid`` was high and ``tx_ready`` low, saturating (release 1.1; release 1.0 reads 0 here)
 
-ERROR, STALLS, WINDOW_DROPS, RETIRE_STALLS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
+ERROR, STALLS, WINDOW_DROPS, RETIRE_STALLS, HEAD and STATUS.RUNNING are read from a snapshot of the core's registers, which a free-running crossing refreshes. At the nominal clock frequencies, while SNAPSHOT_VALID reads 1, a snapshot is at most 24 ``hclk`` cycles old when it is read, and a write to CTRL, START, COMMAND or ERROR reaches the core within 24 ``hclk`` cycles. A read that follows a clear (COMMAND or ERROR) can still show the old value until a snapshot taken after the clear has arrived, which is at most 48 ``hclk`` cycles after the write. CTRL and START read back a written value at once.
 
 START_LATE lives in the fabric domain and changes on the edge that completes the START or STATUS write, so a read in the next transfer returns the new value. Because it rests on the snapshot, it is exact only away from a head load and a reset. At the nominal clock frequencies a START write is deferred without setting the flag when it completes within 24 ``hclk`` cycles after the head loads, within 24 ``hclk`` cycles before the head loads (after the fabric has loaded the configuration word that the head loads from), or within 24 ``hclk`` cycles after a fabric reset alone while the core runs. A START write that completes within 5 ``hclk`` cycles after a running core enters reset can set the flag, although the write takes effect when the core restarts. The flag therefore means something only for a START write made while SNAPSHOT_VALID reads 1. After a fabric reset alone, wait until SNAPSHOT_VALID reads 1 before writing START, and clear START_LATE at least 5 ``hclk`` cycles after the core enters reset, for example once ``rst_n`` has risen again.
 
-The core copies ENABLE, DEFAULT_TOPK and START_TOKEN from every configuration word it receives. CLEAR_COUNTERS and the ERROR clear mask are one-shot fields. A write sets them pending in the fabric domain. When the next configuration word is loaded, the pending bits move into that word and leave the pending field on the same edge, and the core acts on them once, when it receives that word. Bits written on that edge or later stay pending for the following word, so no clear is lost however closely writes follow each other.
+The core copies ENABLE, DEFAULT_TOPK and START_TOKEN from every configuration word it receives. A word carries the register values of the edge on which it loads, so a value that is overwritten before the next configuration word loads never reaches the core. CLEAR_COUNTERS and the ERROR clear mask are one-shot fields. A write sets them pending in the fabric domain. When the next configuration word is loaded, the pending bits move into that word and leave the pending field on the same edge, and the core acts on them once, when it receives that word. Bits written on that edge or later stay pending for the following word, so no clear is lost however closely writes follow each other.
 
 Start and enable
 ----------------
@@ -244,6 +246,8 @@ After a core reset the head pointer is not yet defined and both receive ready si
 To start the block, write START with the token that the link layer will send first, then set CTRL.ENABLE. START can also be written while the core is in reset. A START write after the head has been loaded has no effect until the next core reset.
 
 ENABLE takes effect at row boundaries. While the core's copy of ENABLE is 0, no header is taken and no row starts, but a row whose first beat has been transferred completes, and retire goes on. Setting ENABLE again resumes at the same head pointer. The ENABLE and DEFAULT_TOPK of one configuration word take effect together, for rows whose first beat transfers two or more ``clk`` cycles after the core receives the word, because the decision that admits a first beat is made two cycles before the transfer. A row whose first beat transfers earlier still belongs to the previous word.
+
+Change DEFAULT_TOPK only while no token whose rows carry top-k 0 is incomplete. Rows of one token on both sides of a change carry different top-k values, which slot rule 3 treats as a mismatch: a lower default drops a row as SLOT_FULL, and a higher one leaves the token short and the head waiting.
 
 Requests that meet
 ------------------
@@ -274,7 +278,7 @@ Requests that meet
    * - ENABLE cleared in mid-row
      - The row completes. The next row does not start.
    * - DEFAULT_TOPK changed in mid-row
-     - A row with header top-k 0 takes the value of the configuration word whose ENABLE admitted its first beat (see Start and enable).
+     - A row with header top-k 0 takes the value of the configuration word whose ENABLE admitted its first beat (see Start and enable). Change DEFAULT_TOPK only while no token whose rows carry top-k 0 is incomplete.
    * - Register write and the next snapshot or configuration word
      - The word loaded on the write's edge carries the old value. The following word carries the new one.
    * - Two one-shot writes in quick succession
@@ -311,9 +315,9 @@ The core enters reset on the second ``clk`` edge after ``rst_n`` falls and leave
      - Fabric domain
    * - ``rst_n`` alone
      - Window, header buffer, pipeline, output FIFO, counters and error bits are cleared. Rows and beats in flight are lost. The head pointer reloads from the first configuration word with ENABLE = 1 that is loaded after the reset.
-     - Registers keep their values, START_LATE too. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives.
+     - Registers keep their values, START_LATE too. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives. HEAD, ERROR, the counters and RUNNING keep the last snapshot until then.
    * - ``hresetn`` alone
-     - Window, head pointer, counters and error bits are kept. The next configuration word carries the reset values, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on.
+     - Window, head pointer, counters and error bits are kept. The next configuration word carries the reset values, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting (see Start and enable).
      - Registers return to their reset values, START_LATE is cleared, and pending one-shot fields are dropped. STATUS reads 0 until the next snapshot.
    * - both
      - as for ``rst_n`` alone
@@ -321,7 +325,7 @@ The core enters reset on the second ``clk`` edge after ``rst_n`` falls and leave
 
 With a core reset alone, the link layer and the retire consumer must restart their streams at a row boundary. Write START with the token at which the link layer restarts, before or during the reset. The consumer discards the beats of any partly received token.
 
-The fabric domain enters reset on the second ``hclk`` edge after ``hresetn`` falls. A transfer in progress then is lost, since AHB-Lite masters issue no transfers in reset. While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0. The fabric domain leaves reset two or three ``hclk`` edges after ``hresetn`` rises. An access whose address phase falls in that time is accepted: its data phase is extended with ``ahb_hreadyout`` low until the reset has ended, and then completes normally.
+The fabric domain enters reset on the second ``hclk`` edge after ``hresetn`` falls. A transfer in progress then is lost, since AHB-Lite masters issue no transfers in reset. From the first ``hclk`` edge after ``hresetn`` falls until ``hresetn`` rises, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0. The fabric domain leaves reset two or three ``hclk`` edges after ``hresetn`` rises. An access whose address phase falls in that time is accepted: its data phase is extended with ``ahb_hreadyout`` low until the reset has ended, and then completes normally.
 
 Test
 ----

@@ -161,7 +161,7 @@ Clocks, resets and crossings
 
 The two crossings are free-running four-phase handshakes, each carrying a held word. The sender loads its word and raises its request on the same edge, while its request and the synchronized acknowledge are both low. The receiver captures the word when the synchronized request is high and its acknowledge low, and raises the acknowledge. The request resets to 0 and the receiver's acknowledge resets to 1. After a reset of the receiving side, a word whose request was already high is therefore completed without being captured, and the first word captured was loaded after the reset ended. That is how the core ignores a stale configuration word and loads the head from the start token written before or during its reset. Held words and synchronizer flops have no reset.
 
-A round trip takes at most three edges of each synchronizer plus one edge to act, on each of four legs, which at 500 MHz and 900 MHz is about 8 ``hclk`` cycles plus 9 ``clk`` cycles, or 13 ``hclk`` cycles. A snapshot is read at most one round trip plus one capture latency after it was loaded, about 17 ``hclk`` cycles. The interface bounds both the snapshot age and the configuration latency at 24 ``hclk`` cycles.
+A round trip takes at most three edges of each synchronizer plus one edge to act, on each of four legs, which at 500 MHz and 900 MHz is about 8 ``hclk`` cycles plus 9 ``clk`` cycles, or 13 ``hclk`` cycles. A snapshot is read at most one round trip plus one capture latency after it was loaded, about 17 ``hclk`` cycles. The interface bounds both the snapshot age and the configuration latency at 24 ``hclk`` cycles. The function does not depend on the clock frequencies or their ratio, since both crossings are handshakes. Bounds given in ``hclk`` cycles hold at the nominal frequencies.
 
 The minimum reset length of 32 ``clk`` and 16 ``hclk`` cycles covers the reset synchronizer (three edges), the far side's request synchronizer and acknowledge (four edges of the other clock) and the return of the acknowledge (four edges), about 8 ``clk`` plus 8 ``hclk`` cycles, with margin (finding R7). The core reset is also synchronized into ``hclk`` to clear STATUS.SNAPSHOT_VALID.
 
@@ -575,7 +575,7 @@ The fabric domain knows that the core is running only from the snapshot, and kno
 Windows
 ~~~~~~~
 
-The snapshot lags the core, so the flag is exact only away from a head load and a reset. The bounds below are in ``hclk`` cycles at 500 MHz and 900 MHz and follow from the crossing figures of Clocks, resets and crossings (a snapshot is at most 24 ``hclk`` cycles old, a configuration word reaches the core within 24 ``hclk`` cycles, and a synchronizer takes two ``hclk`` edges, three when it resolves late).
+The snapshot lags the core, so the flag is exact only away from a head load and a reset. The bounds below are in ``hclk`` cycles at 500 MHz and 900 MHz and follow from the crossing figures of Clocks, resets and crossings (a snapshot is at most 24 ``hclk`` cycles old while SNAPSHOT_VALID reads 1, a configuration word reaches the core within 24 ``hclk`` cycles, and a synchronizer takes two ``hclk`` edges, three when it resolves late).
 
 .. list-table::
    :header-rows: 1
