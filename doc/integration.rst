@@ -3,7 +3,7 @@ Cantaloupe-CRE integration
 
 Cantaloupe-CRE is handed to the chip as one hard block, ``cre_top``, in ASAP7. A die carries 32 instances, one for each 64-element slice of the hidden dimension. Each instance takes rows from the all-to-all receive link on its west edge, sends sums to the adjacent vector unit on its east edge, and is configured over AHB-Lite from the fabric on its north edge. Its core clock ``clk`` (900 MHz) enters at the southwest corner, where the chip's clock spine ends, and its fabric clock ``hclk`` (500 MHz, asynchronous to ``clk``) on the north edge. The ports and registers are defined in the Cantaloupe-CRE interface, and the design behind them in the Cantaloupe-CRE specification.
 
-Figures in this document come from the release 1.0 run (clean sign-off of commit 949b5bd, run record Release 1.0), unless a figure names another run. That run ended SIGNOFF PASS, with all 31 checks that apply to the block passed. A later build can differ in its last digits, so take the figures of the build that you integrate from its own reports.
+These notes hand over release 1.3, and every figure names its release. The figures of release 1.3 come from its release run (clean sign-off of commit 1a269d7, run record Release 1.3, Release run) and, for the reports that sign-off does not keep, from the rebuild of its views in run record Release 1.3, Views rebuild, whose views equal the committed ones byte for byte. Figures of release 1.0 come from its clean sign-off of commit 949b5bd (run record Release 1.0). Each release has figures of its own, so take those of the release that you integrate from its own reports.
 
 Views
 -----
@@ -78,9 +78,9 @@ The late model is written by OpenSTA's ``write_timing_model`` from flat timing w
 
 The writer gives each output one arc, from its latest path, and the timer uses that arc for the minimum delay too. The early model therefore replaces the four tables of every output arc with the earliest arrival and its slew, timed flat without derates at each load of the table (the outside load is the table index less the pin's own capacitance). Below that capacitance, which no load of yours reaches, the early tables follow the slope of the late ones. The input setup and hold arcs and the insertion delays are the same in both models, and the hold arcs already come from the earliest data path against the latest clock.
 
-The model check times every interface arc flat on the final database with the SPEF of the corner and the models' constraints at the functional 4 fF, without derates: setup and hold of every ``rx_``, ``tx_``, ``ahb_`` and ``scan_`` input (``scan_en`` against each clock in turn), the maximum and minimum clock-to-output delay of every output, and the insertion delay of both clocks, each for a rise and a fall. The reset inputs are bounded by ``set_max_delay`` alone and are left out. Setup, hold and the maximum come from the late model and the minimum from the early one. The check stops the build when any arc is more than 3 ps optimistic, that is, asks less of the chip than flat timing. The worst figures of ``make views`` on the release 1.0 database are as follows (positive where the model is optimistic).
+The model check times every interface arc flat on the final database with the SPEF of the corner and the models' constraints at the functional 4 fF, without derates: setup and hold of every ``rx_``, ``tx_``, ``ahb_`` and ``scan_`` input (``scan_en`` against each clock in turn), the maximum and minimum clock-to-output delay of every output, and the insertion delay of both clocks, each for a rise and a fall. The reset inputs are bounded by ``set_max_delay`` alone and are left out. Setup, hold and the maximum come from the late model and the minimum from the early one. The check stops the build when any arc is more than 3 ps optimistic, that is, asks less of the chip than flat timing. The worst figures of ``make metal-views`` on the release 1.3 database are as follows (positive where the model is optimistic).
 
-.. list-table:: Timing models against nominal flat timing, worst optimism over 1,572 arcs at each corner
+.. list-table:: Timing models against nominal flat timing, release 1.3, worst optimism over 1,572 arcs at each corner
    :header-rows: 1
 
    * - Arcs
@@ -122,34 +122,34 @@ Sign-off times the block with 5% derates, early and late, on every cell and net.
    set_timing_derate -early 0.95 -cell_delay [get_cells u_cre]
    set_clock_uncertainty -setup [expr {$clk_setup + 28}] [get_pins u_cre/clk]
    set_clock_uncertainty -hold [expr {$clk_hold + 25}] [get_pins u_cre/clk]
-   set_clock_uncertainty -setup [expr {$hclk_setup + 13}] [get_pins u_cre/hclk]
+   set_clock_uncertainty -setup [expr {$hclk_setup + 14}] [get_pins u_cre/hclk]
    set_clock_uncertainty -hold [expr {$hclk_hold + 16}] [get_pins u_cre/hclk]
 
-The margins are those of SS. At FF they are 18 ps (``clk`` setup and hold), 9 ps (``hclk`` setup) and 10 ps (``hclk`` hold). A derate cannot serve for the checks, because the variation adds 5% of the clock and data paths inside the block, which the check's value does not carry (``rx_data[0]`` needs -16.2 ps of setup nominally and +3.9 ps with the derates at SS). Each margin is the largest such addition over the clock's inputs, rounded up to the picosecond, so most inputs are timed up to 13 ps pessimistic. In OpenSTA a pin's clock uncertainty replaces that of its clock, so add your own uncertainty to it as above.
+The margins are those of release 1.3 at SS. At FF they are 18 ps (``clk`` setup and hold), 9 ps (``hclk`` setup) and 11 ps (``hclk`` hold). Release 1.0's margins differ in two places: 13 ps for ``hclk`` setup at SS and 10 ps for ``hclk`` hold at FF. A derate cannot serve for the checks, because the variation adds 5% of the clock and data paths inside the block, which the check's value does not carry (in release 1.3, ``rx_data[0]`` needs -16.3 ps of setup nominally and +3.8 ps with the derates at SS). Each margin is the largest such addition over the clock's inputs, rounded up to the picosecond, so most inputs are timed up to 12 ps pessimistic. In OpenSTA a pin's clock uncertainty replaces that of its clock, so add your own uncertainty to it as above.
 
-The derate check of ``make views`` reads the two models of each corner as one instance in a chip of its own ports, applies these derates and margins with propagated clocks, and sets every arc beside flat timing with the block's derates (common path pessimism left out, since the model cannot carry it). It stops the build when an arc is more than 3 ps optimistic. On the release 1.0 database no clock-to-output delay was more than 1.27 ps optimistic at SS (``tx_data[40]``, most of it the model's own 1.2 ps) or 1.11 ps at FF, and the checks were 0.1 to 12.9 ps pessimistic at SS and 0.0 to 8.1 ps at FF. With the release 1.0 models the same check found the minimum of ``ahb_hrdata[4]`` 304.9 ps optimistic at SS.
+The derate check of ``make views`` reads the two models of each corner as one instance in a chip of its own ports, applies these derates and margins with propagated clocks, and sets every arc beside flat timing with the block's derates (common path pessimism left out, since the model cannot carry it). It stops the build when an arc is more than 3 ps optimistic. On the release 1.3 database no clock-to-output delay was more than 1.27 ps optimistic at SS (``tx_data[40]``, most of it the model's own 1.2 ps) or 1.11 ps at FF, and the checks were 0.2 to 12.0 ps pessimistic at SS and 0.2 to 7.5 ps at FF. On the release 1.0 database they were 0.1 to 12.9 ps and 0.0 to 8.1 ps. With the release 1.0 models the same check found the minimum of ``ahb_hrdata[4]`` 304.9 ps optimistic at SS.
 
 Constraints
 ~~~~~~~~~~~
 
 The project's constraints count the port budgets from the mean clock arrival at the registers through the sign-off tool's ``at_mean_arrival``, which names the register clock pin nearest the mean as the reference pin of each port delay. The views stage reads them in a session for each mode and corner, as sign-off does, and writes them with that pin in place of the procedure. The pin differs between the corners, so each corner has a file of its own:
 
-.. list-table:: Reference pins, both modes
+.. list-table:: Reference pins of release 1.3, both modes
    :header-rows: 1
 
    * - Corner
      - ``clk`` ports
      - ``hclk`` ports
    * - SS
-     - ``u_retire/gen_entry[5].data[63]$_DFF_P_/CLK``
-     - ``u_cdc/snapshot_window_drops[2]$_SDFF_PP0_/CLK``
+     - ``u_window/retire_read_data[49]$_DFF_P_/CLK``
+     - ``u_cdc/u_status_request_sync/q$_DFF_P_/CLK``
    * - FF
-     - ``gen_lane[3].u_scale/out_product[27]$_SDFF_PP1_/CLK``
-     - ``u_cdc/snapshot_window_drops[25]$_SDFF_PP0_/CLK``
+     - ``u_retire/gen_entry[5].data[63]$_DFF_P_/CLK``
+     - ``u_cdc/snapshot_window_drops[8]$_SDFF_PP0_/CLK``
 
 The session stops when a ``source`` line or a call of the tool's procedures is left in the file. The project's own constraints in constraints/ keep sourcing the tool, so that they follow the layout. A new layout can move the reference pins, so take the files of the build that you integrate.
 
-The hand-off check (tests/handoff/run.sh) times 19 ports of all four interfaces in both modes at SS and FF, once with the project's constraints on the final database and once with the handed-over constraints on the netlist and SPEF alone, in a mount namespace in which /opt/signoff is empty. On the release 1.0 database all 152 setup and hold slacks were equal to 0.1 ps. Read with the SS file at FF, the ports moved by up to 1.13 ps, which is why the files are kept apart.
+The hand-off check (tests/handoff/run.sh) times 19 ports of all four interfaces in both modes at SS and FF, once with the project's constraints on the final database and once with the handed-over constraints on the netlist and SPEF alone, in a mount namespace in which /opt/signoff is empty. On the release 1.3 database the test passed 152 of 152: the 92 slacks that are timed were equal as printed, and the 60 that ``shift`` leaves untimed were untimed in both runs (run record Release 1.3, Views rebuild). On the release 1.0 database, read with the SS file at FF, the ports moved by up to 1.13 ps, which is why the files are kept apart.
 
 Pins
 ----
@@ -215,9 +215,13 @@ The ``rx_data`` and ``tx_data`` pins stand in front of the macro columns and rea
 Clocks
 ------
 
-Inside the block a trunk on M7 runs from the ``clk`` pin to the centre and splits into a balanced H-tree, whose taps feed the leaf trees (Cantaloupe-CRE specification, Clock tree). ``hclk`` reaches only the register file and the crossings in the north strip, so its tree is short. The clock report of the release 1.0 run gives the following insertion delays from the pin. Sign-off measures the same mean arrivals and counts the port budgets from them.
+Inside the block a trunk on M7 runs from the ``clk`` pin to the centre and splits into a balanced H-tree, whose taps feed the leaf trees (Cantaloupe-CRE specification, Clock tree). ``hclk`` reaches only the register file and the crossings in the north strip, so its tree is short.
 
-.. list-table:: Clock insertion, release 1.0 run
+``clk`` and ``hclk`` may run at any frequency up to their nominal 900 MHz and 500 MHz, for which the block is timed. The function does not depend on the clock frequencies or their ratio, since both crossings are handshakes. Bounds given in ``hclk`` cycles hold at the nominal frequencies. Either clock may stop outside reset, with no high or low phase shorter than at its nominal frequency. While a clock is stopped, its side sends no new word, the other side keeps the last word that it has captured, and the bounds in ``hclk`` cycles do not apply. Both clocks must run during reset (see Reset and start-up).
+
+The own clock report of release 1.3 (``scripts/check_clocks.py`` on its final database, functional mode) gives the following insertion delays from the pin. Sign-off's report of release 1.3 measures the same mean arrivals at SS, 265.1 ps on ``clk`` and 106.9 ps on ``hclk``, and counts the port budgets from them.
+
+.. list-table:: Clock insertion, release 1.3
    :header-rows: 1
 
    * - Clock
@@ -228,29 +232,29 @@ Inside the block a trunk on M7 runs from the ``clk`` pin to the centre and split
    * - ``clk``
      - SS
      - 316.1
-     - 264.8
-     - 31.9
+     - 265.1
+     - 32.0
    * - ``clk``
      - FF
-     - 227.6
-     - 187.2
-     - 25.7
+     - 229.1
+     - 187.5
+     - 27.5
    * - ``hclk``
      - SS
-     - 122.3
-     - 100.8
-     - 20.3
+     - 134.5
+     - 106.9
+     - 32.4
    * - ``hclk``
      - FF
-     - 75.7
-     - 62.7
-     - 12.5
+     - 84.7
+     - 66.1
+     - 21.6
 
-The port budgets count from the mean arrival, so balance the chip's clock spine to the block's ``clk`` pin with the mean as the pin's insertion delay, 264.8 ps at SS and 187.2 ps at FF. The block's port registers are then clocked with the registers of the link layer and the vector unit, since they lie within 56 ps of the mean at every corner (11.6 ps on ``clk`` at SS in the release 1.0 run). The latest sink is given for the skew inside the block, which the block's own timing already covers. Balance ``hclk`` at the fabric in the same way, to 100.8 ps at SS and 62.7 ps at FF. The ``clk`` tree has two more inverters on every path than in the builds before release 1.0, which made its latest sink about 15 ps and its mean arrival about 12 ps later at SS, so rebalance a spine that was set to an earlier build's figures.
+The port budgets count from the mean arrival, so balance the chip's clock spine to the block's ``clk`` pin with the mean as the pin's insertion delay, 265.1 ps at SS and 187.5 ps at FF. The block's port registers are then clocked with the registers of the link layer and the vector unit, since they lie within 56 ps of the mean at every corner (in release 1.3 at most 11.3 ps on ``clk`` and 11.8 ps on ``hclk``, both at SS). The latest sink is given for the skew inside the block, which the block's own timing already covers. Balance ``hclk`` at the fabric in the same way, to 106.9 ps at SS and 66.1 ps at FF. The figures are release 1.3's. Earlier releases have other figures (release 1.0, for example, has an ``hclk`` mean of 100.8 ps at SS), so balance to the figures of the release that you integrate.
 
-The report's figures include the drive of the constraints' ``BUFx4_ASAP7_75t_L`` at the pin and the 5% late derate. The timing models carry the tree alone as the minimum and maximum clock tree path: ``clk`` 205.0 to 278.7 ps at SS and 151.0 to 207.7 ps at FF, ``hclk`` 60.9 to 89.6 ps at SS and 41.1 to 59.3 ps at FF. A chip timer that reads the models adds your driver and your derate to these.
+The report's figures include the drive of the constraints' ``BUFx4_ASAP7_75t_L`` at the pin and the 5% late derate. Release 1.3's timing models carry the tree alone as the minimum and maximum clock tree path: ``clk`` 205.2 to 278.7 ps at SS and 150.8 to 209.2 ps at FF, ``hclk`` 61.1 to 101.5 ps at SS and 41.1 to 67.9 ps at FF. A chip timer that reads the models adds your driver and your derate to these.
 
-Both constraint files limit the slew to 75 ps at every pin of both clock trees, starting at the clock port, at every corner (Cantaloupe-CRE specification, Clock tree). In the release 1.0 run the worst pin of the ``clk`` tree reads 60.9 ps at SS and that of the ``hclk`` tree 43.2 ps. Drive ``clk`` and ``hclk`` with an edge at the pin at least as fast as that of the constraints' ``BUFx4_ASAP7_75t_L``.
+Both constraint files limit the slew to 75 ps at every pin of both clock trees, starting at the clock port, at every corner (Cantaloupe-CRE specification, Clock tree). In release 1.3 the worst pin of the ``clk`` tree reads 61.8 ps at SS and that of the ``hclk`` tree 58.4 ps. Drive ``clk`` and ``hclk`` with an edge at the pin at least as fast as that of the constraints' ``BUFx4_ASAP7_75t_L``.
 
 Reset and start-up
 ------------------
@@ -281,11 +285,11 @@ Each reset pin is asynchronous and passes through a two-flop reset synchronizer 
      - 32 ``clk`` and 16 ``hclk`` cycles
      - on the second ``hclk`` edge after ``hresetn`` falls. A transfer in progress then is lost.
      - two or three ``hclk`` edges after ``hresetn`` rises
-     - ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0 in reset. An access whose address phase falls in the exit window is held with ``ahb_hreadyout`` low until the reset has ended, and then completes.
+     - From the first ``hclk`` edge after ``hresetn`` falls until ``hresetn`` rises, ``ahb_hreadyout`` is high and ``ahb_hrdata`` is 0. An access whose address phase falls in the exit window is held with ``ahb_hreadyout`` low until the reset has ended, and then completes.
 
-The minimum length covers each reset synchronizer and the far side's synchronizer and capture latency in both crossings, so a reset of one side cannot tear a word that the other side is capturing. The core reset is also synchronized into ``hclk``, where it clears STATUS.SNAPSHOT_VALID.
+The minimum length covers each reset synchronizer and the far side's synchronizer and capture latency in both crossings, so a reset of one side cannot tear a word that the other side is capturing. The core reset is also synchronized into ``hclk``, where it clears STATUS.SNAPSHOT_VALID. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives. HEAD, ERROR, the counters and RUNNING keep the last snapshot until then.
 
-A core reset alone clears the window, the header buffer, the pipeline, the output FIFO, the counters and the error bits, and rows and beats in flight are lost. The link layer and the retire consumer must restart their streams at a row boundary with it, and START must hold the token at which the link restarts, written before or during the reset. The consumer discards the beats of any partly received token. A fabric reset alone returns the registers to their reset values and keeps the window, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
+A core reset alone clears the window, the header buffer, the pipeline, the output FIFO, the counters and the error bits, and rows and beats in flight are lost. The link layer and the retire consumer must restart their streams at a row boundary with it, and START must hold the token at which the link restarts, written before or during the reset. The consumer discards the beats of any partly received token. A fabric reset alone returns the registers to their reset values and keeps the window, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
 
 Receive traffic
 ---------------
@@ -383,7 +387,7 @@ A port budget is the time that the chip may spend outside the block, counted fro
 
 In ``func`` the scan ports keep their shift share of the period, 0.4, because a scan flop times its scan input in every mode. ``scan_en`` is held low in ``func``, and in ``shift`` it is timed like a chain input against the clock of each chain. In ``shift`` the functional ports are not timed, so the tester must hold them steady. ``rst_n`` and ``hresetn`` are asynchronous and reach only their reset synchronizers, so they are bounded to one period of their own clock and have no hold check.
 
-The receive inputs have the least margin. The worst setup path of the release 1.0 run, +16.7 ps at SS, starts at ``rx_data_valid`` with its 600 ps outside and ends at the enables of the tracker's slot clock gates, so that input must not arrive later than its budget. In ``shift``, ``scan_en`` has +2364.9 ps of setup at SS and +56.4 ps of hold at FF.
+The receive inputs have the least margin. The worst setup path of release 1.3, +14.1 ps at SS, starts at ``rx_data_valid`` with its 600 ps outside and ends at the enables of the tracker's slot clock gates, so that input must not arrive later than its budget. In ``shift``, ``scan_en`` had +2364.9 ps of setup at SS and +56.4 ps of hold at FF in the release 1.0 run.
 
 Power and IR drop
 -----------------

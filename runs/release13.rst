@@ -228,3 +228,39 @@ Then ``signoff run signoff/cre_metal.toml -j 8 --release --out build/signoff/cre
    PASS  faults       7 of 7 items passed, 170 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cre_metal: 32 passed; not applicable: antenna, levels
+
+Views rebuild
+-------------
+
+The integration notes give release 1.3's clock figures, reference pins and chip-level margins. Sign-off's report keeps the mean arrivals at SS only, and the clock report at FF and the views' own model and derate reports live in the build folder, which the release run's clone did not keep. They were therefore made again on 2026-12-26 in a new build folder: ``make metal-views THREADS=8`` on commit 2dc1ab0 rebuilt releases 1.0 to 1.3 from the sources and wrote release 1.3's views, from 12:39 to 15:24 (release 1.0 final database 13:33, release 1.1 13:55, release 1.2 15:00 with its spare stage passing in round 8, release 1.3 15:12). Commit 2dc1ab0 has the same sources, scripts and Makefile as 1a269d7, and the nine view files it wrote (the LEF abstract, the four timing models and the four constraint files) equal those committed under views/ byte for byte. No sign-off ran on this build.
+
+Then ``scripts/check_clocks.py`` ran on the final database of release 1.3 with the used spare list (``python3 scripts/check_clocks.py build/metal/final/cre_top.odb --report ... --used-spares build/metal/plan/plan.tsv``) and passed. Its functional rows, and the columns that the integration notes use:
+
+.. code-block:: text
+
+   mode   corner clock  sinks insert ps  skew ps  slew ps tree slew  limit  over  mean ps spread ps  limit port regs
+   func   ss     clk     5782     316.1     32.0     35.8      61.8   75.0     0    265.1      11.3   55.6       402
+   func   ss     hclk     215     134.5     32.4     25.5      58.4   75.0     0    106.9      11.8  100.0       172
+   func   ff     clk     5782     229.1     27.5     25.8      61.7   75.0     0    187.5       6.0   55.6       402
+   func   ff     hclk     215      84.7     21.6     17.5      41.6   75.0     0     66.1       9.1  100.0       172
+
+The SS means equal sign-off's figures of the release run (265.1 ps and 106.9 ps). The timing models, read from the committed views, carry these clock tree paths (ps):
+
+.. code-block:: text
+
+   corner  clk min  clk max  hclk min  hclk max
+   SS       205.20   278.68     61.09    101.51
+   FF       150.84   209.15     41.10     67.90
+
+The reference pins of the port budgets, read from the committed constraint files, are ``u_window/retire_read_data[49]$_DFF_P_/CLK`` (``clk``) and ``u_cdc/u_status_request_sync/q$_DFF_P_/CLK`` (``hclk``) at SS, and ``u_retire/gen_entry[5].data[63]$_DFF_P_/CLK`` and ``u_cdc/snapshot_window_drops[8]$_SDFF_PP0_/CLK`` at FF, the same in both modes.
+
+The model check (build/metal/views/compare_ss.rpt and compare_ff.rpt) covered 1,572 arcs at each corner. The worst optimism was +1.21 ps at SS (``tx_data[40]``) and +1.06 ps at FF (``tx_data[35]``), on the maximum clock-to-output delay. Input setup and hold and the insertion delays read 0.00 ps as printed, and the early model lay up to 0.15 ps below flat timing. The derate check (derate_ss.rpt and derate_ff.rpt, 1,564 arcs) derived these margins at the instance's clock pins:
+
+.. code-block:: text
+
+   ss:  hclk setup 14, hold 16    clk setup 28, hold 25
+   ff:  hclk setup 9, hold 11     clk setup 18, hold 18
+
+With them, no clock-to-output delay was more than 1.27 ps optimistic at SS (``tx_data[40]``) or 1.11 ps at FF (``tx_data[35]``), and the setup and hold checks were 0.23 to 11.95 ps pessimistic at SS and 0.24 to 7.54 ps at FF. ``rx_data[0]`` needs -16.27 ps of setup nominally and +3.85 ps with the block's derates at SS (build/metal/reports/views_flat_ss.tsv).
+
+``BUILD=build/metal THREADS=4 bash tests/handoff/run.sh`` then gave 152 passed, 0 failed. The 92 slacks that are timed were equal as printed, and the 60 that ``shift`` leaves untimed (the functional ports) were untimed in both runs.

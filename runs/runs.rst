@@ -266,3 +266,13 @@ One row per run that decided something. Slack figures are at SS in ``func`` unle
      - 0 on sign-off's draw
      - 6,055.8
      - Release 1.3
+   * - rebuild of release 1.3's views in a new build folder, ``make metal-views THREADS=8``, then the own clock report and the hand-off test
+     - 2dc1ab0 (sources as 1a269d7)
+     - releases 1.0 to 1.3 built, release 1.3's views written and equal to the committed ones byte for byte, clock report pass, hand-off test 152 passed, 0 failed, 2 h 45 min. Gave the FF clock figures and the chip-level margins of the integration notes. No sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3

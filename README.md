@@ -38,7 +38,7 @@ Measured figures come from the sign-off of each release's configuration (runs/fi
 
 ## Status
 
-Release 1.3 is signed off. In its release run (run record Release 1.3, Release run), one invocation of `make -k -j2 signoff THREADS=8` in a fresh clone of commit 1a269d7 with an empty build folder rebuilt releases 1.0 to 1.3 in 2 h 52 min. It gave SIGNOFF PASS for signoff/cre.toml (31 checks), signoff/cre_eco.toml, signoff/cre_spare.toml and signoff/cre_metal.toml (32 checks each), each compared with its record. The own checks passed on all four databases, and the hand-off test gave 152 passed and 0 failed for releases 1.1 to 1.3. `signoff run signoff/cre_metal.toml --release` then ended SIGNOFF PASS with 32 checks on that build, with nothing open. The clean build has the same DEF, netlist and views as the in-place build for every release. Its SPEF and GDS files differ only in their dates. signoff/pending is empty.
+Release 1.3 is signed off. In its release run (run record Release 1.3, Release run), one invocation of `make -k -j2 signoff THREADS=8` in a fresh clone of commit 1a269d7 with an empty build folder rebuilt releases 1.0 to 1.3 in 2 h 52 min. It gave SIGNOFF PASS for signoff/cre.toml (31 checks), signoff/cre_eco.toml, signoff/cre_spare.toml and signoff/cre_metal.toml (32 checks each), each compared with its record. The own checks passed on all four databases, and the hand-off test gave 152 passed and 0 failed for releases 1.1 to 1.3. `signoff run signoff/cre_metal.toml --release` then ended SIGNOFF PASS with 32 checks on that build, with nothing open. The clean build has the same DEF, netlist and views as the in-place build for every release. Its SPEF and GDS files differ only in their dates. signoff/pending is empty. The integration notes give release 1.3's own clock insertion, balance targets, clock tree paths of the timing models, reference pins and chip-level margins. Those that sign-off's report does not keep come from a rebuild of release 1.3's views in a new build folder, whose views equal the committed ones byte for byte (run record Release 1.3, Views rebuild).
 
 Closed: the specification, interface and review table (R1 to R9, S1 to S4, C1 to C7, H1 to H6, E1 to E7, G1 to G4, P1 to P9, K1 to K4 and L1 to L9), both protocol models (`make model`), the RTL at `LANES = 8`, the reference model and the testbench, the flow from synthesis to GDS and the hand-off views, and releases 1.0 to 1.3.
 
@@ -61,7 +61,7 @@ Open, each with its figure and reason:
 - The set and clear of START_LATE on one edge cannot happen on the bus. Only the register-port unit test, which forces both decodes, and the reference model's test check that the set wins.
 - The fabric_reset net (60 loads) and the hclk leaf of the new flop were rerouted whole, because the router leaves a new pin unconnected on a net whose wire it keeps.
 - Twenty-one spare groups have a cell beyond 4 um of their target, up to 10.9 um from the target to the cell's centre (the search widens in steps up to 12 um).
-- Setup margin is thin. Release 1.3 has +14.1 ps at SS after 8 ps of uncertainty and 5% OCV, on the path from `rx_data_valid` to a tracker slot's clock-gate enable. Sign-off's reference register for the receive budget moved again with the fix's wires, which accounts for the change from release 1.2's +12.7 ps. Hold at FF is +11.4 ps, on a scan hop into a status-word flop.
+- Setup margin is thin. Release 1.3 has +14.1 ps at SS after 30 ps of setup uncertainty on `clk` and 5% OCV, on the path from `rx_data_valid` to a tracker slot's clock-gate enable. Sign-off's reference register for the receive budget moved again with the fix's wires, which accounts for the change from release 1.2's +12.7 ps. Hold at FF is +11.4 ps, on a scan hop into a status-word flop.
 - The scan flush traces a copy of the database without the tied idle spare flops (79 in release 1.3), because the chain tracer stops on any flop that no chain reaches. The flush simulation still runs the full netlist.
 - The global-route estimate still reads the wide trunk and H-tree wires fast, so release 1.0's routing ECO repairs hold on 141 endpoints (run record Closure, C5).
 - One mutant survives the sign-off mutant run of every release (bank 0 macro 0's write enable stuck at 1). Only the own write-port test (`tests/write_ports/run.sh`) catches it.
