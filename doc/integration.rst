@@ -289,7 +289,7 @@ Each reset pin is asynchronous and passes through a two-flop reset synchronizer 
 
 The minimum length covers each reset synchronizer and the far side's synchronizer and capture latency in both crossings, so a reset of one side cannot tear a word that the other side is capturing. The core reset is also synchronized into ``hclk``, where it clears STATUS.SNAPSHOT_VALID. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives. HEAD, ERROR, the counters and RUNNING keep the last snapshot until then.
 
-A core reset alone clears the window, the header buffer, the pipeline, the output FIFO, the counters and the error bits, and rows and beats in flight are lost. The link layer and the retire consumer must restart their streams at a row boundary with it, and START must hold the token at which the link restarts, written before or during the reset. The consumer discards the beats of any partly received token. A fabric reset alone returns the registers to their reset values and keeps the window, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
+A core reset alone clears the window, the header buffer, the pipeline, the output FIFO, the counters and the error bits, and rows and beats in flight are lost. The link layer and the retire consumer must restart their streams at a row boundary with it, and START must hold the token at which the link restarts, written before or during the reset. The consumer discards the beats of any partly received token. A fabric reset alone returns the registers to their reset values and keeps the window, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting while it carries ENABLE = 1. The Resets and Start and enable sections of the Cantaloupe-CRE interface give the full behaviour.
 
 Receive traffic
 ---------------

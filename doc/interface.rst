@@ -317,7 +317,7 @@ The core enters reset on the second ``clk`` edge after ``rst_n`` falls and leave
      - Window, header buffer, pipeline, output FIFO, counters and error bits are cleared. Rows and beats in flight are lost. The head pointer reloads from the first configuration word with ENABLE = 1 that is loaded after the reset.
      - Registers keep their values, START_LATE too. STATUS.SNAPSHOT_VALID reads 0 until the first snapshot taken after the core reset arrives. HEAD, ERROR, the counters and RUNNING keep the last snapshot until then.
    * - ``hresetn`` alone
-     - Window, head pointer, counters and error bits are kept. The next configuration word carries the reset values, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting (see Start and enable).
+     - Window, head pointer, counters and error bits are kept. The next configuration word carries the reset values, so ENABLE = 0 stops the receive port at the next row boundary while retire goes on. The first word loaded after the reset reaches the core within 24 ``hclk`` cycles after the fabric domain leaves reset. Until then the core keeps a word loaded before the reset, and rows keep starting while it carries ENABLE = 1 (see Start and enable).
      - Registers return to their reset values, START_LATE is cleared, and pending one-shot fields are dropped. STATUS reads 0 until the next snapshot.
    * - both
      - as for ``rst_n`` alone
