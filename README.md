@@ -50,7 +50,7 @@ The findings of the review of release 1.2 are answered as follows.
 - K4: row P6 of the review table is corrected.
 - K5 is left open on purpose. The double reads of spare/repair.tcl wait for the next change of the spare stage, because a change now would rebuild release 1.2.
 
-`.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898, in 624 s at 7e407ac and in 592 s at e69e1b0, the commit that declares release 1.3. Since ea1b898 it runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
+`.ci/run` from a fresh clone with HOME unset passed in 645 s at commit ea1b898, in 624 s at 7e407ac in 592 s at e69e1b0, the commit that declares release 1.3, and in 839 s at e439530, which corrects the documents of release 1.3. Since ea1b898 it runs release 1.3's bench in place of the benches of releases 1.0 and 1.1.
 
 Open, each with its figure and reason:
 
